@@ -1,0 +1,428 @@
+Nuthatch-MAD block plan
+=======================
+
+Nuthatch-MAD detects two-step random-access users on one carrier. For each
+PRACH occasion it correlates up to 16 receive streams against up to four
+Zadoff-Chu roots, finds preambles in the combined delay profiles, and hands the
+candidates to an estimate-and-cancel engine that works on the DMRS of the MsgA
+PUSCH occasion. Reports and channel estimates leave on a 128-bit AXI4-Stream
+to the PUSCH decoder. The ports, formats and registers are in
+doc/interface.rst.
+
+The block is one level, ``nuthatch_mad``, hardened flat in ASAP7 at
+983.04 MHz and signed at SS, 0.63 V, 100 C. The engine side sits on VDD_MSG, a
+supply that the chip switches off on carriers that run four-step access only.
+Preamble detection and its reports keep working with that rail off.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Supply
+     - Job
+   * - Ingress
+     - ``mad_ingress``
+     - VDD
+     - section parser, parameter snapshot, RE and residual writes
+   * - Preamble correlator
+     - ``mad_correlator``, ``mad_corr_lane``
+     - VDD
+     - ``CORR_LANES`` complex MAC lanes with phase index and sine table
+   * - Combiner and detector
+     - ``mad_combiner``, ``mad_detector``
+     - VDD
+     - power over streams into the profile memories, noise floor, zone peaks
+   * - Occasion control
+     - ``mad_occasion``
+     - VDD
+     - candidate buffer, hand-overs, engine bits
+   * - Report and egress
+     - ``mad_report``
+     - VDD
+     - packet formatter and egress registers
+   * - Register port
+     - ``mad_regs``
+     - VDD
+     - AXI4-Lite registers on ``reg_clk``, interrupt
+   * - Power control
+     - ``mad_power``
+     - VDD
+     - isolation register, VDD_MSG reset and clock enable
+   * - Isolation clamps
+     - ``mad_iso`` (``u_iso``)
+     - VDD
+     - AND clamps on every output of ``u_msg``
+   * - Switched domain
+     - ``mad_msg`` (``u_msg``)
+     - VDD_MSG
+     - engine, loop control, residual and estimate memories
+   * - Estimate-and-cancel engine
+     - ``mad_engine``
+     - VDD_MSG
+     - two complex lanes for estimates, energy and cancellation
+   * - Loop control
+     - ``mad_loop``
+     - VDD_MSG
+     - candidate walk and pass loop
+
+Memories sit behind ``sram_256x128`` and ``sram_256x64``, and clock gates
+behind ``clock_gate``. Each RTL module is in a file of its own name under rtl/.
+
+Arithmetic
+----------
+
+The reference model (model/mad_model.py) computes every value below exactly as
+written. Shifts written ``>>>`` are arithmetic and round toward minus infinity.
+``sat16`` limits to the range -32768 to 32767.
+
+Sine table
+~~~~~~~~~~
+
+For ``m`` = 0 to 138::
+
+    W[m] = (floor(1024 cos(2 pi m / 139) + 0.5), floor(1024 sin(2 pi m / 139) + 0.5))
+
+Both parts are 12-bit signed. rtl/mad_sine_rom.v is generated from this rule by
+scripts/gen_sine_rom.py.
+
+Correlation
+~~~~~~~~~~~
+
+``y_s[k]`` is the PRACH RE of stream ``s`` at subcarrier ``k``, with 12-bit I
+and Q. For root slot ``r`` with root index ``u`` and lag ``n`` (0 to 138)::
+
+    q(k)      = (u k (k+1) / 2) mod 139
+    m(k, n)   = (q(k) + k n) mod 139
+    pr        = (yI wc - yQ ws) >>> 6          with (wc, ws) = W[m(k, n)]
+    pi        = (yI ws + yQ wc) >>> 6
+    c_s[n]    = sum over k = 0..138 of (pr, pi)            25-bit signed
+    cr, ci    = sat16(c_s[n] >>> 8)
+    P_r[n]    = sum over s < S of ((cr^2 + ci^2) >> 4)     32-bit unsigned
+
+``q`` and ``k n`` are kept with mod-139 adders, ``q(k+1) = q(k) + u (k+1)``.
+No sum overflows its width.
+
+Detection
+~~~~~~~~~
+
+The zone length is ``N = NCS`` after the rule in the interface note, and a root
+has ``Z = floor(139 / N)`` zones. Zone ``z`` covers lags ``z N`` to
+``z N + N - 1``. Lags past the last whole zone belong to no zone. For each root
+slot ``r`` below ``R``, in order::
+
+    noise  = sum over n of P_r[n]                  40-bit
+    T      = ((noise >> 7) * DET_THR) >> 4
+    peak   = largest P_r[n] in the zone, the lowest n on a tie
+    detect = peak > T
+
+A detection gives a candidate with its root slot, zone ``z``, timing advance
+``ta = n_peak - z N``, peak power and reference phase::
+
+    t = (zg * ZSTEP + ta) mod 139,   zg = r Z + z
+
+Candidates are kept in root-slot then zone order, at most 16. Later detections
+are counted, saturating at 255, and set ``OVERFLOW``.
+
+DMRS reference
+~~~~~~~~~~~~~~
+
+The DMRS REs are indexed ``i = 48 l + k`` for symbol ``l`` = 0, 1 and
+subcarrier ``k`` = 0 to 47. A 16-bit LFSR starts at ``SEED`` (0 taken as 1)
+and gives two bits per RE, ``a_i`` then ``b_i``::
+
+    out  = state[0]
+    fb   = state[0] ^ state[2] ^ state[3] ^ state[5]
+    next = {fb, state[15:1]}
+
+The reference of a candidate with phase ``t`` is ``q_i W[(k t) mod 139] / 1024``
+with ``q_i = (1 - 2 a_i) + j (1 - 2 b_i)``. Users are told apart by ``t``.
+
+Estimate, energy and cancellation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Residual values are 16-bit I/Q. A DMRS RE enters as its 12-bit value shifted
+left by four. PRB ``b`` holds subcarriers ``12 b`` to ``12 b + 11`` of both
+symbols, 24 REs. For candidate ``c``, stream ``s`` and PRB ``b``, with
+``(wc, ws) = W[(k t_c) mod 139]`` and ``(qa, qb)`` the signs of ``q_i``::
+
+    zr  = yI wc + yQ ws
+    zi  = yQ wc - yI ws
+    er  = (zr qa + zi qb) >>> 8
+    ei  = (zi qa - zr qb) >>> 8
+    acc = sum over the 24 REs of (er, ei)                  25-bit signed
+    h   = sat16((acc * 683) >>> 17)                        per part
+    E_c = sum over s < S, b < 4 of ((hr^2 + hi^2) >> 6)    32-bit unsigned
+
+The user is accepted when ``E_c > ACT_THR``. Cancelling user ``c`` replaces
+every residual RE of its PRB ``b`` in stream ``s``::
+
+    vr = hr wc - hi ws
+    vi = hr ws + hi wc
+    dr = (vr qa - vi qb) >>> 10
+    di = (vr qb + vi qa) >>> 10
+    y  = (sat16(yI - dr), sat16(yQ - di))
+
+Passes
+~~~~~~
+
+An occasion with engine data and at least one candidate runs passes
+``p`` = 1 to ``PASSES_M1 + 1``. A pass estimates every candidate not yet
+accepted, in candidate order, from the residual as it stood at the start of the
+pass, and writes its estimates. Then it cancels each user accepted in this
+pass, in candidate order. The loop ends early after a pass that accepts nobody.
+A user's reported estimates are those of the pass that accepted it, and its
+energy is that of its last estimate.
+
+Schedule and throughput
+-----------------------
+
+A correlation job is one (stream, lag) pair of one root and takes 139 cycles,
+one per subcarrier. Jobs are issued lag-major with the stream changing fastest,
+``CORR_LANES`` at a time, so the lanes of a round share ``k`` and each lane
+picks its stream from the four RE memories, all read at address ``k``. A root
+takes ``ceil(139 S / CORR_LANES)`` rounds. The combiner sums the lanes' powers
+for one lag in a register and writes the profile entry when the lag's last
+stream is in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Correlation, 16 streams x 4 roots
+     - Passes, worst case
+     - Occasion
+   * - 4
+     - 556 x 139 x 4 = 309,136
+     - 61,440
+     - about 372,000
+   * - 6
+     - 371 x 139 x 4 = 206,276
+     - 61,440
+     - about 269,000
+   * - 8
+     - 278 x 139 x 4 = 154,568
+     - 61,440
+     - about 217,000
+
+A pass estimates at most 16 candidates over 384 residual words at one word
+every two cycles, 12,288 cycles, and the cancellations of all passes together
+take another 12,288. Ingress adds 556 PRACH and 384 DMRS beats, and the report
+about 300 beats. Every lane count fits the slot of 491,520 cycles.
+
+Occasion flow
+-------------
+
+Occasions are numbered in arrival order and carry a two-bit ticket. Every
+parameter is copied into a snapshot at the first PRACH beat and travels with
+the occasion, so a register write takes effect from the next occasion and a
+register-port reset leaves running occasions alone.
+
+1. Ingress writes the PRACH REs, group ``g`` into RE memory ``g`` at address
+   ``k``. It waits for the first beat until the correlator has released the RE
+   memories.
+2. The correlator starts when the REs are complete and the detector has
+   released the profile memories. It releases the RE memories after its last
+   read.
+3. The detector starts when a candidate-buffer entry is free, writes the
+   candidates into it and releases the profile memories.
+4. Ingress takes the DMRS section. The occasion's engine bit is set at its first
+   DMRS beat if VDD_MSG is ready, and ingress then waits until the residual
+   memories are released before writing. Without the bit the beats are dropped.
+5. The occasion at the head of the candidate buffer waits until its DMRS
+   outcome is known: stored, dropped, in error, or not expected. With the bit,
+   and with candidates, the engine runs its passes on it.
+6. The report sends the head occasion and then frees its entry. The residual
+   and estimate memories are released after its last estimate read.
+
+The two-entry candidate buffer lets the correlator take occasion N+1 while the
+engine runs the passes of N, which is the block's peak load. Every wait above
+depends on an older occasion only, and each section is taken or dropped in
+arrival order, so no order of input can hang the block.
+
+The engine bit is cleared, and the occasion marked aborted, whenever VDD_MSG
+stops being ready between its first DMRS beat and its last estimate read. All
+hand-over state lives on the VDD side, so nothing there waits on a clamped
+signal. A rise of isolation also resets the VDD_MSG domain, so an engine that
+lost its occasion never writes the residual memories again.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memories
+     - Macro
+     - Contents and map
+     - Supply
+   * - 4 RE
+     - fakeram_256x128
+     - PRACH REs of group ``g`` in RE ``g``, address ``k``, stream ``4g+i`` in bits ``24i+23 : 24i`` as on ingress, bits 127:96 zero
+     - VDD
+   * - 2 profile
+     - fakeram_256x64
+     - ``P_r[n]`` of root slot ``r`` in profile ``r >> 1`` at address ``n``, bits ``32 (r & 1) + 31 : 32 (r & 1)``
+     - VDD
+   * - 2 residual
+     - fakeram_256x128
+     - word ``j = 96 g + 24 b + 12 l + (k - 12 b)`` in residual ``j & 1`` at address ``j >> 1``, stream ``4g+i`` in bits ``32i+31 : 32i``, I low
+     - VDD_MSG
+   * - 2 estimate
+     - fakeram_256x64
+     - user ``c``, stream ``s``, PRBs ``2h`` and ``2h+1`` in estimate ``h`` at address ``16 c + s``, the even PRB low
+     - VDD_MSG
+
+Every macro has a wrapper that registers read data only in the cycle after a
+read, because the macro drives unknown data while idle. Read data is therefore
+valid two cycles after the read address. The kit's behavioural model ORs each
+write into the old word, so the project keeps its own model of each macro with
+the same pins, which overwrites and drives unknown data while idle
+(tb/models/). Sign-off and every four-state simulation use it, and it starts
+with every word at zero.
+
+Only the RE memories of configured groups are enabled. Profile words are written
+whole: an even root slot writes its half with zero beside it, and an odd slot
+reads the word first. The RE and residual macros have a typical timing view
+only, so their paths carry the 10% derate and their figures are estimates.
+
+The residual loop reads a word, multiplies, subtracts and writes it back six
+cycles after the read, against the limit of seven. At one word every two
+cycles, the write of word ``j`` falls in the read slot of word ``j+3``, which
+is on the other macro because the lowest address bit selects the macro. The
+wrapper asserts that no macro sees a read and a write in one cycle, and an
+assertion in ``mad_engine`` holds the latency.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Modes
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.01725 ns (983.04 MHz)
+     - func, msg_off
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 2.0345 ns, in phase with ``core_clk``
+     - func, msg_off
+   * - ``scan_clk``
+     - ``core_clk`` and ``reg_clk``
+     - 10 ns
+     - scan_shift
+
+``core_clk`` and ``reg_clk`` are timed as one synchronous pair. Register values
+cross into the core domain through a register at each consumer, with one core
+period for the path. Core-side events are stretched to two core cycles, so
+``reg_clk`` samples each exactly once, and counters cross as plain words.
+Setup uncertainty is 3% of each period and hold uncertainty 10 ps.
+
+Resets are synchronous, because ASAP7 scan flops have no reset pin. Each reset
+pin passes two register stages. The VDD_MSG reset is asserted while the core
+reset, ``pwr_msg_rst_n`` or the isolation register is active, and for 16 cycles
+after the last of them ends. The VDD_MSG root clock gate is held open during
+that reset. The minimum lengths in the interface note cover the two stages,
+the deepest reset pipeline and one full ``reg_clk`` period.
+
+Modes
+-----
+
+* ``func``: both rails on.
+* ``msg_off``: VDD_MSG off, ``pwr_iso_en`` held at 1 by case analysis.
+* ``scan_shift``: ``scan_en`` held at 1, both clocks at 100 MHz.
+
+Clock gating uses the kit's ICG behind ``clock_gate``, with its test enable on
+``scan_en``. The VDD_MSG branch has its own root gate on the VDD side at the
+fence edge, and the correlator lanes have theirs. Scan is full, with 16 chains,
+none crossing a power domain or a clock domain. Scan outputs of VDD_MSG chains
+pass clamps driven from the ``pwr_iso_en`` pin itself, because the isolation
+register is a scan flop and holds random data while shifting.
+
+Power domains
+-------------
+
+VDD feeds the ingress, correlator, combiner and detector, occasion control,
+register port, report, egress and clamps. VDD_MSG feeds ``u_msg``: the engine,
+loop control and the residual and estimate memories. VSS is shared. The UPF
+(constraints/nuthatch_mad.upf) declares ``PD_AON`` and ``PD_MSG`` with
+isolation on every output of ``u_msg``, and no level shifters or switches,
+since the rail is switched off chip at the same voltage.
+
+Clamps are kit AND gates with the inverted isolation register on one input,
+placed outside the fence, so valid, ready, status and data all clamp low. The
+isolation register has no reset and follows its pin during a core reset, so
+the clamps never open onto an unpowered domain. Synthesis keeps ``u_msg`` and
+``u_iso`` as hierarchy, and the clamps are dont-touch.
+
+A buffer is put in the fence when its driver is in VDD_MSG or all its loads
+are, repeated until no buffer changes region, and the cells are then
+legalized. The fence keeps about 4% of its area free for them.
+
+Floorplan
+---------
+
+The outline is a rectangle at 1.5:1 from 53% utilization. The estimate before
+RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area, um2
+   * - Synthesized cells (plan estimate)
+     - 7,500
+   * - Scan flops, tree and repair, 30%
+     - 2,250
+   * - Hold buffers at macro inputs
+     - 400
+   * - 6 x fakeram_256x128 (16.72 x 84 um)
+     - 8,427
+   * - 4 x fakeram_256x64 (16.72 x 42 um)
+     - 2,809
+   * - Total
+     - 21,386
+
+At 53% that is a core of about 40,400 um2, 246 x 164 um. The outline is fixed
+at RTL freeze from the routed cell area of the first full pass.
+
+* The four RE memories stand along the north edge in the west half, in mirrored
+  pairs whose pin edges face a shared channel. The lanes sit in a row under
+  them, and read data is registered in the channel.
+* The profile memories are stacked in one column next to the combiner, at the
+  boundary to the fence.
+* The fence holds the four VDD_MSG memories along its north edge and the engine
+  below them, at about 95 x 145 um. It stops short of the south and east edges,
+  which keep always-on strips for the clamps, the report and the egress
+  registers, and it covers the six bump sites at x = 175 and 225 um.
+* Macros are flush with the core edge or the fence edge.
+* Ingress pins are on the west edge, egress on the east, and the register
+  port, power control, scan, clocks and resets on the south.
+* Signals use M1 to M7. On M7 one third of the tracks is kept free for the
+  fronthaul buses that cross the block: bands of 10.24 um in every 30.72 um
+  carry no block shape. The abstract LEF puts M7 OBS over the other two
+  thirds, which the block uses, and leaves the reserved bands open.
+* M8 and M9 carry power only. Bumps lie on a 50 um grid from (25, 25) um in a
+  power and ground checkerboard, and over the fence the power bumps carry
+  VDD_MSG.
+
+Budgets
+-------
+
+* IR drop: 3% at 1.25 times peak power, so 2.4% of the supply at the peak
+  workload. About 95 mW, 52 mW of it in memories, over 0.040 mm2. VDD_MSG draws
+  about 32 mW on three bumps.
+* SLVT at most 32% of cells. Synthesis maps to LVT and RVT, and repair uses
+  SLVT only where slack needs it.
+* Ports: ingress 400 ps, egress 510 ps, AXI4-Lite 1.1 ns, ``pwr_iso_en``
+  510 ps, counted from the mean clock arrival. Egress leaves from always-on
+  registers next to the east pins, behind the clamps.
+* ``pwr_iso_en`` meets its budget into one register at the pin, and the
+  registered enable has a full cycle to reach the clamps.

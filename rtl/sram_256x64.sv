@@ -1,0 +1,35 @@
+// Single-port 256x64 memory with registered read data.
+module sram_256x64 (
+  input  wire         clk,
+  input  wire         rd_en,
+  input  wire [7:0]   rd_addr,
+  input  wire         wr_en,
+  input  wire [7:0]   wr_addr,
+  input  wire [63:0]  wr_data,
+  output reg  [63:0]  rd_data
+);
+
+  wire [63:0]  macro_rd;
+  reg          rd_pending;
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (rd_en | wr_en),
+    .we_in   (wr_en),
+    .addr_in (wr_en ? wr_addr : rd_addr),
+    .wd_in   (wr_data),
+    .rd_out  (macro_rd)
+  );
+
+  // Capture only after a read, because the macro drives X while idle
+  always @(posedge clk) begin
+    rd_pending <= rd_en & ~wr_en;
+    if (rd_pending)
+      rd_data <= macro_rd;
+  end
+
+  // A read and a write never meet on one macro
+  always @(posedge clk)
+    assert (!(rd_en && wr_en)) else $error("sram_256x64: read and write in one cycle");
+
+endmodule
