@@ -166,6 +166,13 @@ expected, when ``tlast`` is high before the last beat of the section, or when
 * A DMRS beat where a PRACH section is expected starts a stray section. It is
   dropped up to its ``tlast`` and counted as a section error, with no report.
 
+The offending beat is the first dropped beat, so an early ``tlast`` ends the
+drop on that beat. A PRACH beat inside a DMRS section is an error of that
+section. A first PRACH beat with the wrong group or with ``tlast`` still opens
+an occasion, which ends with ``PRACH_ERROR``. A DMRS section that is dropped for
+want of VDD_MSG and is also malformed sets both ``DMRS_DROPPED`` and
+``DMRS_ERROR``. A missing DMRS section sets ``DMRS_ERROR`` only.
+
 Each of these raises ``IRQ_STATUS.SECTION_ERROR`` and counts once in
 ``ERR_COUNT.SECTION_ERRORS``.
 
@@ -242,7 +249,9 @@ that a core reset drops all occasions in flight. A packet is a header beat,
    * - 127:96
      - zero
 
-Accepted, pass and energy are zero when ``ENGINE_RUN`` is clear.
+Accepted, pass and energy are zero when ``ENGINE_RUN`` is clear, and so is
+``A``. An occasion with no candidates never runs the engine, so its
+``ENGINE_RUN`` is clear and its passes run are zero.
 
 An estimate beat (``tuser`` = 2) holds stream ``s`` of one accepted user, with
 PRB ``b`` in bits ``32b+31 : 32b`` (I in the low 16 bits, Q in the high 16).

@@ -86,7 +86,7 @@ For ``m`` = 0 to 138::
 
     W[m] = (floor(1024 cos(2 pi m / 139) + 0.5), floor(1024 sin(2 pi m / 139) + 0.5))
 
-Both parts are 12-bit signed. rtl/mad_sine_rom.v is generated from this rule by
+Both parts are 12-bit signed. rtl/mad_sine_rom.sv is generated from this rule by
 scripts/gen_sine_rom.py.
 
 Correlation
@@ -173,7 +173,9 @@ An occasion with engine data and at least one candidate runs passes
 ``p`` = 1 to ``PASSES_M1 + 1``. A pass estimates every candidate not yet
 accepted, in candidate order, from the residual as it stood at the start of the
 pass, and writes its estimates. Then it cancels each user accepted in this
-pass, in candidate order. The loop ends early after a pass that accepts nobody.
+pass, in candidate order. The loop ends early after a pass that accepts nobody,
+or once every candidate is accepted. The passes run are those that estimated
+at least one candidate.
 A user's reported estimates are those of the pass that accepted it, and its
 energy is that of its last estimate.
 

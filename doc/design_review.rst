@@ -1,0 +1,170 @@
+Design review
+=============
+
+The block plan was read against the requirements by engineers with no part in
+it, who worked concrete cases through it and recomputed its budgets. Every
+finding below held for the plan as it then stood, and the plan was changed.
+Rows 12 to 17 come from a second reading of the revised plan. The last column
+names the test or run that covers the case. Where that is still owed, it says
+so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Units read occasion parameters live. With occasions overlapped, set-up
+       written for occasion N+1 before N's passes made the engine run N with
+       N+1's thresholds, and a register-port reset at root 2 of 4 cut the root
+       count in mid-correlation.
+     - high
+     - Every parameter is copied into a snapshot at the first PRACH beat and
+       travels with the occasion. Writes apply from the next occasion, and a
+       register-port reset leaves running occasions alone.
+     - bench runs ``regs`` and ``resets`` (writes and ``reg_rst_n`` in each
+       phase of two overlapped occasions, compared with the model)
+   * - 2
+     - Isolation fell during an occasion whose DMRS had been dropped. The engine
+       then estimated from unwritten, unpowered residual memory and reported
+       the result as valid users. A gated engine clock also hid the engine's
+       synchronous reset.
+     - high
+     - An engine bit per occasion, set at the first DMRS beat only while
+       VDD_MSG is ready, and cleared when it stops being ready before the last
+       estimate is read. The VDD_MSG root gate is open during its reset.
+     - bench run ``iso``; power-down simulation of the final netlist (owed)
+   * - 3
+     - A reset of one side alone hung the hand-over: ``pwr_msg_rst_n`` in pass 2
+       made the engine forget occasion N while the report waited for it, and
+       ``core_rst_n`` alone left the engine waiting for a read-out.
+     - high
+     - The VDD_MSG reset follows the core reset too. A VDD_MSG reset counts as
+       loss of the domain (abort, residual released), and all hand-over state
+       is on the VDD side.
+     - bench run ``resets`` with a watchdog on every handshake
+   * - 4
+     - Flat synthesis merged registers and clamps across the domain boundary and
+       removed the ``u_msg`` prefix, so an unclamped VDD_MSG flop could drive
+       always-on logic and neither UPF nor fence found the domain's cells.
+     - high
+     - ``u_msg`` and ``u_iso`` stay as hierarchy, and the clamps are kit AND
+       gates instantiated in the RTL and kept.
+     - scripts/check_domains.tcl on the synthesized and placed netlists, seen
+       failing on a netlist with one clamp removed
+   * - 5
+     - The kit's memory model ORs writes into an unknown array, and unwritten
+       RE words and profile half-words reached always-on registers, so the
+       power-down simulation went unknown without VDD_MSG.
+     - medium
+     - The project's own macro models overwrite and start at zero. Only
+       configured RE memories are enabled, and profile words are written whole.
+     - bench runs on the project's models; power-down simulation (owed)
+   * - 6
+     - With the DMRS of an occasion allowed several PRACH sections later, the
+       single ``tready``, the two-entry candidate buffer and the memory
+       hand-overs formed a wait cycle.
+     - high
+     - Sections come in a fixed order per occasion, and a section out of order
+       ends the occasion with an error report and is drained.
+     - bench run ``malformed``
+   * - 7
+     - In the six-cycle residual loop at one word every two cycles, the write of
+       word j meets the read of word j+3. With the top address bit choosing the
+       macro, almost every write collided on a single-port macro.
+     - medium
+     - The lowest word-address bit selects the residual macro. The wrapper
+       asserts that no macro sees a read and a write in one cycle.
+     - bench run ``workload`` with assertions; residual-loop latency script
+       (owed)
+   * - 8
+     - VDD_MSG draws about 40 mW at 1.25 times peak on a fence that held two
+       VDD_MSG bumps, and a sheet model of the mesh gave 3% to 7% against 2.4%.
+     - high
+     - The fence covers six bump sites, three of them VDD_MSG, and the M8 and M9
+       straps are sized from a grid model with the bump pads as sources.
+     - grid model and sign-off ``ir`` (owed)
+   * - 9
+     - A growth allowance of 15% for scan, tree and repair was below what this
+       kit shows, so the outline came out at 55% to 59% and the lanes under
+       the RE row at 64% to 73%.
+     - medium
+     - 30% growth plus hold buffers in the estimate. The outline is fixed from
+       the routed area of the first full pass.
+     - CI floorplan check (utilization); global-route overflow at each
+       floorplan change
+   * - 10
+     - Clock and repair buffers join no region, so buffers on VDD_MSG nets were
+       legalized outside the exclusive fence, on VDD, and floated with the rail
+       off.
+     - medium
+     - Buffers are assigned to the fence after each buffering step, by the rule
+       of row 17.
+     - domain check after placement, CTS and routing
+   * - 11
+     - ``pwr_iso_en`` into about 250 clamps and their capturing registers in one
+       cycle left 377 to 405 ps after setup, OCV and skew, against about 378 ps
+       of wire and gates to the farthest clamp.
+     - medium
+     - ``pwr_iso_en`` is registered at the pin. The clamps engage one cycle
+       later, and isolation is held two cycles before the rail drops.
+     - sign-off setup in ``func`` at SS; bench run ``iso``
+   * - 12
+     - Occasion N+1's candidates reached the buffer while its DMRS was held at
+       ingress behind N's report. Its engine bit was still clear, so its users
+       were lost, or the engine read residual words not yet written.
+     - high
+     - The head occasion waits until its DMRS outcome is known (stored,
+       dropped, in error or not expected) before the engine or the report
+       takes it.
+     - bench runs ``workload`` (occasion 2's DMRS waits for occasion 1's
+       report) and ``stalls``
+   * - 13
+     - The abstract LEF put M7 OBS over the reserved bands and left the block's
+       own M7 wiring open, so the chip router could not use the reserved tracks
+       and could short to the block.
+     - high
+     - The abstract puts M7 OBS over the two thirds that the block uses and
+       leaves the reserved bands open. No block shape enters the bands.
+     - CI floorplan check (M7 bands); abstract LEF check (owed with the
+       hand-off views)
+   * - 14
+     - Isolation raised and lowered within ten cycles, with no VDD_MSG reset,
+       left the engine running occasion N on residual memories that counted as
+       released, and the next occasion's DMRS was written under it.
+     - high
+     - A rise of isolation also resets the VDD_MSG domain, and the reset is
+       held 16 cycles after the last source ends. No engine bit is set before
+       that.
+     - bench run ``iso`` (ten-cycle pulse in the passes)
+   * - 15
+     - Power-down during the estimate beats sent clamped zeros as valid
+       estimates, or left the report waiting on a clamped handshake.
+     - high
+     - The engine bit stays live until the last estimate read. If it clears in
+       mid-report, the packet ends with an abort trailer that the decoder
+       discards. The report reads estimates at a fixed latency with no
+       handshake from VDD_MSG.
+     - bench run ``iso`` (rise during the estimate beats)
+   * - 16
+     - The isolation register was a scan flop in a VDD chain and was cleared by
+       the core reset. Random shift data closed the clamps on the VDD_MSG
+       chains' outputs, and a core reset in ``msg_off`` opened every clamp onto
+       unpowered logic.
+     - medium
+     - The isolation register has no reset and follows its pin. The clamps on
+       the VDD_MSG chains' outputs use the pin itself.
+     - scan shift simulation through every chain (owed with the chains)
+   * - 17
+     - A buffer joined the fence only when its driver and all its loads were in
+       ``u_msg``, so the VDD_MSG clock tree below the root gate went outside
+       the fence, and a repair buffer between a ``u_msg`` output and its clamp
+       became an unclamped VDD cell.
+     - medium
+     - A buffer goes in the fence when its driver is in VDD_MSG or all its
+       loads are, repeated until no buffer changes region, then legalized.
+     - domain check after placement, CTS and routing
