@@ -342,8 +342,9 @@ Field rules:
 
 ``STATUS.IDLE`` is high when no occasion is in flight and no section is open.
 ``STATUS.MSG_READY`` is high when the VDD_MSG domain is out of reset and not
-isolated. ``ERR_COUNT``, ``OCC_COUNT`` and the ``IRQ_STATUS`` events come from
-the core domain and are cleared by a core reset.
+isolated. ``ERR_COUNT`` and ``OCC_COUNT`` are kept in the core domain and are
+cleared by a core reset. ``IRQ_STATUS`` is kept in the register domain, so a
+core reset leaves bits that are already set, and software clears them.
 
 ``IRQ_STATUS`` bits are set by ``REPORT_DONE`` (a packet's last beat was
 accepted), ``OVERFLOW`` (an occasion had more than 16 detections),
@@ -380,7 +381,7 @@ after it rises.
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
      - ingress, correlator, detector, candidate buffer, report, egress, counters, and the VDD_MSG domain
-     - registers keep their values; ``irq`` may fall when the core event bits clear
+     - registers, ``IRQ_STATUS`` and ``irq`` keep their values
    * - ``reg_rst_n``
      - 4 ``reg_clk`` cycles
      - the registers, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the AXI4-Lite state

@@ -1,0 +1,53 @@
+# Nuthatch-MAD build and checks
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+THREADS    ?= 4
+BUILD      := build
+TB_BUILD   := $(BUILD)/bench
+RTL        := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+TB_FILES   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+TB_RUNS    := $(shell $(PYTHON) -c "import json; print(' '.join(p.split()[0].split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
+SIM_MODELS := tb/models/kit_cells.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
+
+.PHONY: all cases model-test bench lint check-ci signoff-ci early ci signoff clean-tb
+
+all: bench
+
+# TEST CASES AND MODEL
+cases:
+	$(PYTHON) scripts/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_mad_model.py
+	for c in tests/cases/*/; do $(PYTHON) model/mad_model.py $$c || exit 1; done
+
+# RTL BENCH
+$(TB_BUILD)/Vnuthatch_mad_tb: $(RTL) $(TB_FILES) $(SIM_MODELS)
+	mkdir -p $(TB_BUILD)
+	verilator --binary --timing --assert --timescale 1ns/1fs -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module nuthatch_mad_tb -Mdir $(TB_BUILD) -o Vnuthatch_mad_tb \
+	  $(SIM_MODELS) $(RTL) $(TB_FILES) > $(TB_BUILD)/build.log 2>&1 || (tail -40 $(TB_BUILD)/build.log; exit 1)
+
+bench: $(TB_BUILD)/Vnuthatch_mad_tb
+	@pass=0; fail=0; \
+	for t in $(TB_RUNS); do \
+	  args=$$($(PYTHON) -c "import json,sys; print([p for p in json.load(open('design.json'))['bench']['plusargs'] if p.split()[0]=='+test='+sys.argv[1]][0])" $$t); \
+	  timeout 300 $(TB_BUILD)/Vnuthatch_mad_tb $$args +period_ns=1.01725 > $(TB_BUILD)/$$t.log 2>&1; \
+	  if [ "$$(tail -n 1 $(TB_BUILD)/$$t.log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(TB_BUILD)/$$t.log; then \
+	    pass=$$((pass+1)); echo "run $$t: pass"; \
+	  else fail=$$((fail+1)); echo "run $$t: FAIL"; tail -5 $(TB_BUILD)/$$t.log; fi; \
+	done; \
+	echo "bench: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME --top-module nuthatch_mad $(SIM_MODELS) $(RTL)
+
+clean-tb:
+	rm -rf $(TB_BUILD)
+
+# SIGN-OFF
+signoff-ci:
+	signoff run signoff/nuthatch_mad.toml --only lock,design,bench
+
+-include flow/flow.mk
