@@ -519,6 +519,22 @@ def build_overflow():
     return [config.segment(beats)], ["clipped %d" % clip]
 
 
+def build_strong():
+    # Strong users near full scale of the ingress REs, so that energies and
+    # estimates reach their top bits and the saturating paths are exercised.
+    rng = random.Random(7007)
+    config = Config(groups=4, roots=(61,), passes=2, dmrs=True, ncs=23, det_thr=48,
+                    seed=0x3C3C, zstep=17)
+    layout = [(0, 1, 3, True), (0, 4, 9, True), (0, 5, 2, False)]
+    users = small_occasion(rng, config, layout, prach_amp=90, dmrs_amp=760)
+    beats, clip = occasion_beats(config, users, rng)
+    config.act_thr = pick_act_thr(config, beats, users)
+    occasion = run_single(config, beats)
+    top = max(c.energy for c in occasion.candidates)
+    assert top >= 1 << 27, "strong: largest energy %d stays below bit 27" % top
+    return [config.segment(beats)], ["clipped %d" % clip]
+
+
 BUILDERS = [
     ("workload", build_workload,
      "Two occasions with 16 streams, 4 roots, DMRS and four passes. Each has 16 candidates, and a "
@@ -538,6 +554,8 @@ BUILDERS = [
      "One occasion with DMRS whose detection threshold leaves no candidate."),
     ("overflow", build_overflow,
      "One occasion with 2 roots, NCS of 8 and a low threshold, giving more than 16 detections."),
+    ("strong", build_strong,
+     "One occasion with 16 streams and two users near full scale, whose energies reach bit 27."),
 ]
 
 
