@@ -1,6 +1,6 @@
 // Two-step random-access (MsgA) detector for one carrier.
 module nuthatch_mad #(
-  parameter CORR_LANES = 6
+  parameter CORR_LANES = 4
 ) (
   input  wire         core_clk,
   input  wire         reg_clk,
