@@ -5,7 +5,7 @@ Lane count from the first synthesis
 We set it from the cell count of the first synthesis of the whole RTL, to come
 nearest the planned 50,000 cells.
 
-The count comes from a generic Yosys synthesis of every RTL file (commit
+The count comes from scripts/count_cells.sh, a generic Yosys synthesis of every RTL file (commit
 ``3ad820a`` plus the strong case), flattened, with enabled and reset flops
 legalized to plain ``DFFHQNx1`` plus logic, and combinational logic mapped by
 ABC to the RVT SS libraries (SIMPLE, AO, OA, INVBUF). The memory macros are
