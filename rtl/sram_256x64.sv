@@ -30,6 +30,6 @@ module sram_256x64 (
 
   // A read and a write never meet on one macro
   always @(posedge clk)
-    assert (!(rd_en && wr_en)) else $error("sram_256x64: read and write in one cycle");
+    assert (!(rd_en === 1'b1 && wr_en === 1'b1)) else $error("sram_256x64: read and write in one cycle");
 
 endmodule
