@@ -182,7 +182,7 @@ When ``s_axis_tready`` is low
 ``s_axis_tready`` is low while the core reset acts, and in these waits:
 
 * The first PRACH beat waits until the correlator has finished reading the
-  previous occasion's REs.
+  previous occasion's REs, and while four occasions are in flight.
 * The first DMRS beat of an occasion that will run the engine waits until the
   previous engine occasion has been reported. An occasion whose DMRS is
   dropped (see "Power-down") never waits.

@@ -52,8 +52,8 @@ module mad_report (
   // pipeline stages, the queue and the output register keep the egress busy every cycle.
   localparam [2:0] CREDITS = 3'd4;
 
-  // The clamps close up to two cycles before msg_ready falls, so the last estimate beat
-  // waits that long before it counts as read from a live domain.
+  // The last estimate beat waits two cycles before it counts as read from a live domain,
+  // which covers a msg_ready that trails the clamps by up to two cycles.
   localparam [1:0] CONFIRM = 2'd2;
 
   function automatic [3:0] lowest_user(input [15:0] mask);
@@ -71,6 +71,14 @@ module mad_report (
     begin
       sum = {1'b0, pointer} + {1'b0, steps};
       advance = (sum >= 3'd3) ? sum[1:0] - 2'd3 : sum[1:0];
+    end
+  endfunction
+
+  function automatic [2:0] used_slots(input [1:0] pointer, input [1:0] count);
+    reg [5:0] span;
+    begin
+      span = {3'd0, 3'b111 >> (2'd3 - count)} << pointer;
+      used_slots = span[2:0] | span[5:3];
     end
   endfunction
 
@@ -299,23 +307,20 @@ module mad_report (
   wire         stage3_write = s3_valid && !(aborting && s3_kind == BEAT_EST);
   wire         stage3_hold = (s3_kind == BEAT_EST) && s3_last;
 
+  // Only the output register and the queue pointers wait for m_axis_tready. A beat is
+  // always written to the free slot, so the queue data does not hang on the port.
   wire head_held = hold && (queue_count == 2'd1);
-  wire load = out_free && (queue_count != 2'd0) && !head_held
-              && !(aborting && queue_kind[read_ptr] == BEAT_EST);
-  wire bypass = out_free && (queue_count == 2'd0) && stage3_write && !stage3_hold;
+  wire queue_ready = (queue_count != 2'd0) && !head_held
+                     && !(aborting && queue_kind[read_ptr] == BEAT_EST);
+  wire direct_ready = (queue_count == 2'd0) && stage3_write && !stage3_hold;
+  wire load = out_free && queue_ready;
+  wire bypass = out_free && direct_ready;
   wire push = stage3_write && !bypass;
+  wire out_take = out_free && (queue_ready || direct_ready);
 
-  reg  [1:0] keep;
-  reg  [1:0] slot;
-
-  always @* begin
-    keep = 2'd0;
-    for (integer i = 0; i < 3; i = i + 1) begin
-      slot = advance(read_ptr, i[1:0]);
-      if (i[1:0] < queue_count && queue_kind[slot] != BEAT_EST)
-        keep = keep + 2'd1;
-    end
-  end
+  wire [2:0] slot_est = {queue_kind[2] == BEAT_EST, queue_kind[1] == BEAT_EST, queue_kind[0] == BEAT_EST};
+  wire [2:0] slot_kept = used_slots(read_ptr, queue_count) & ~slot_est;
+  wire [1:0] keep = {1'b0, slot_kept[0]} + {1'b0, slot_kept[1]} + {1'b0, slot_kept[2]};
 
   wire [1:0] base_ptr = aborting ? advance(read_ptr, keep) : write_ptr;
   wire [1:0] base_count = aborting ? keep : queue_count;
@@ -347,7 +352,7 @@ module mad_report (
   end
 
   always @(posedge clk) begin
-    if (push) begin
+    if (stage3_write) begin
       queue_data[base_ptr] <= stage3_data;
       queue_kind[base_ptr] <= s3_kind;
       queue_last[base_ptr] <= s3_last;
@@ -357,21 +362,23 @@ module mad_report (
   always @(posedge clk) begin
     if (rst)
       m_axis_tvalid <= 1'b0;
-    else if (load || bypass)
+    else if (out_take)
       m_axis_tvalid <= 1'b1;
     else if (pop)
       m_axis_tvalid <= 1'b0;
   end
 
   always @(posedge clk) begin
-    if (load) begin
-      m_axis_tdata <= queue_data[read_ptr];
-      m_axis_tuser <= queue_kind[read_ptr];
-      m_axis_tlast <= queue_last[read_ptr];
-    end else if (bypass) begin
-      m_axis_tdata <= stage3_data;
-      m_axis_tuser <= s3_kind;
-      m_axis_tlast <= s3_last;
+    if (out_take) begin
+      if (queue_count != 2'd0) begin
+        m_axis_tdata <= queue_data[read_ptr];
+        m_axis_tuser <= queue_kind[read_ptr];
+        m_axis_tlast <= queue_last[read_ptr];
+      end else begin
+        m_axis_tdata <= stage3_data;
+        m_axis_tuser <= s3_kind;
+        m_axis_tlast <= s3_last;
+      end
     end
   end
 
@@ -394,7 +401,7 @@ module mad_report (
   always @(posedge clk) begin
     if (!rst) begin
       assert (used <= CREDITS) else $error("mad_report: more beats in flight than credits");
-      assert (!(push && queue_count == 2'd3 && !load)) else $error("mad_report: queue overflow");
+      assert (!(stage3_write && base_count == 2'd3)) else $error("mad_report: queue overflow");
       assert (!(state == DRAIN && !s1_valid && !s2_valid && user_mask == 16'd0)) else $error("mad_report: accepted users missing");
     end
   end
