@@ -31,3 +31,35 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their chains are put in by the layout flow; the RTL only declares the ports"
+
+# Port budgets that the specification leaves to the block
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func", "msg_off"]
+input_ns = [0.0, 0.5086]
+
+[[timing.port]]
+name = "pwr_msg_rst_n"
+modes = ["func", "msg_off"]
+input_ns = [0.0, 0.5086]
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func", "msg_off"]
+input_ns = [0.0, 0.5086]
+
+[[timing.port]]
+name = "reg_rst_n"
+modes = ["func", "msg_off"]
+input_ns = [0.0, 1.017]
+
+[[timing.port]]
+name = "irq"
+modes = ["func", "msg_off"]
+output_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
