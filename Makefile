@@ -10,7 +10,7 @@ TB_FILES   := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 TB_RUNS    := $(shell $(PYTHON) -c "import json; print(' '.join(p.split()[0].split('=')[1] for p in json.load(open('design.json'))['bench']['plusargs']))")
 SIM_MODELS := tb/models/kit_cells.v tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
 
-.PHONY: all cases model-test bench lint check-ci signoff-ci early ci signoff clean-tb
+.PHONY: all cases model-test bench lint signoff-ci signoff-early domain-check domain-check-fault ci clean-tb
 
 all: bench
 
@@ -47,7 +47,34 @@ clean-tb:
 	rm -rf $(TB_BUILD)
 
 # SIGN-OFF
+SIGNOFF_CORES ?= 8
+PLACED_ODB := $(BUILD)/flow/results/asap7/nuthatch_mad/base/3_3_place_gp.odb
+
 signoff-ci:
-	signoff run signoff/nuthatch_mad.toml --only lock,design,bench
+	signoff run signoff/nuthatch_mad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
+
+signoff-early:
+	signoff run signoff/nuthatch_mad.toml --early $(PLACED_ODB) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
+
+# Review rule: every net from VDD_MSG into VDD logic or a port ends on a clamp
+domain-check:
+	DOMAIN_ODB=$(PLACED_ODB) openroad -exit -no_init -threads $(THREADS) scripts/check_domains.tcl
+
+domain-check-fault:
+	FAULT_IN=$(PLACED_ODB) FAULT_OUT=$(BUILD)/bypass_clamp.odb openroad -exit -no_init tests/faults/bypass_clamp.tcl
+	! DOMAIN_ODB=$(BUILD)/bypass_clamp.odb openroad -exit -no_init scripts/check_domains.tcl
+
+# LANDING CHECKS
+# Each step runs even when an earlier one failed, and the last line counts them.
+CI_STEPS := model-test signoff-ci flow-ci domain-check domain-check-fault signoff-early
+
+ci:
+	@pass=0; fail=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then pass=$$((pass+1)); echo "step $$step: pass"; \
+	  else fail=$$((fail+1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "ci: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 
 -include flow/flow.mk
