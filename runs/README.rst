@@ -1,0 +1,40 @@
+Runs
+====
+
+One row per run of the layout flow that decided something. Slacks are setup
+at the SS corner in ``func`` unless stated. A record of each run is in the file
+named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Std-cell area (um2)
+     - Record
+   * - lane count
+     - 3ad820a and the strong case
+     - generic synthesis
+     - not timed
+     - not timed
+     - not timed
+     -
+     -
+     - 58,722 cells at 4 lanes
+     - lane_count.rst
+   * - trial placement
+     - 0553180, with the egress ready change of 6b13c0c in progress
+     - detailed placement and a global route for congestion
+     - -597.6
+     - -398.4
+     - not checked (no clock tree)
+     - 0
+     - not run
+     - 11,212 with taps, 55.7% of the core with the macros
+     - trial_place.rst
