@@ -1,0 +1,87 @@
+export MAD_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export MAD_FLOW := $(MAD_ROOT)/flow
+
+export DESIGN_NAME = nuthatch_mad
+export DESIGN_NICKNAME = nuthatch_mad
+export PLATFORM = asap7
+
+# SOURCES
+export VERILOG_FILES ?= $(sort $(wildcard $(MAD_ROOT)/rtl/*.sv $(MAD_ROOT)/rtl/*.v))
+export SDC_FILE = $(MAD_ROOT)/constraints/nuthatch_mad.sdc
+export MAD_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 1017
+
+# LIBRARIES
+# The first flavour gives the flops, ties, taps and clock buffers. SLVT stays
+# on the dont-use list (flow.mk) until timing repair after the tree.
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export MAD_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
+                        $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+export MAD_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib \
+                        $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+export ADDITIONAL_LEFS += $(MAD_MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MAD_MACRO_LIBS)
+
+# CORNERS
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MAD_MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MAD_MACRO_LIBS)
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_KEEP_MODULES = mad_msg mad_iso
+export SYNTH_CANONICALIZE_TCL = $(MAD_FLOW)/synth_canonicalize.tcl
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export ABC_AREA = 0
+# The sine tables come out as 256 x 24 ROMs (6,144 bits), which map to logic
+export SYNTH_MEMORY_MAX_BITS = 8192
+
+# The floorplan step would otherwise run a long setup repair on ideal wires;
+# repair is left to placement and to the steps after the tree
+export REMOVE_ABC_BUFFERS = 1
+
+# FLOORPLAN
+# Core of 246 x 164 um from the plan's area estimate, snapped to the rows
+export CORE_AREA ?= 2.16 2.16 248.16 166.16
+export DIE_AREA ?= 0 0 250.32 168.32
+export MAD_FENCE ?= 141.0 18.9 236.0 166.16
+export MAD_FENCE_GAP ?= 1.08
+export MAD_CHANNEL ?= 12.0
+export MAD_M7_BAND ?= 0.0 10.24 30.72
+export MAD_BUMP_GRID ?= 25.0 25.0 50.0
+export MAD_TARGET_UTILIZATION ?= 53
+export MAD_UTILIZATION_TOLERANCE ?= 8
+
+export MAD_HALO ?= 2.0
+export MACRO_ROWS_HALO_X = $(MAD_HALO)
+export MACRO_ROWS_HALO_Y = $(MAD_HALO)
+export MACRO_PLACE_HALO = $(MAD_HALO) $(MAD_HALO)
+export PLACE_DENSITY ?= 0.62
+export MAX_ROUTING_LAYER = M7
+
+export PRE_FLOORPLAN_TCL = $(MAD_FLOW)/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(MAD_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(MAD_FLOW)/macros.tcl
+export PDN_TCL = $(MAD_FLOW)/pdn.tcl
+export POST_PDN_TCL = $(MAD_FLOW)/pdn_post.tcl
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+# Routability mode ran 900 extra iterations (28 minutes) on the 70,000-cell stub;
+# congestion is judged by the global route in the placement report instead
+export GPL_ROUTABILITY_DRIVEN ?= 0
+export PRE_IO_PLACEMENT_TCL = $(MAD_FLOW)/pins.tcl
+export PRE_GLOBAL_PLACE_TCL = $(MAD_FLOW)/pre_global_place.tcl
+export MAD_SCAN_INVERTER = INVx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export POST_GLOBAL_PLACE_TCL = $(MAD_FLOW)/global_place.tcl
+export POST_RESIZE_TCL = $(MAD_FLOW)/resize.tcl
+export POST_DETAIL_PLACE_TCL = $(MAD_FLOW)/detail_place.tcl
+
+# Metrics reports cost half a minute a stage and feed nothing here
+export SKIP_REPORT_METRICS ?= 1
+
+# LATER STAGES
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN ?= 15

@@ -1,0 +1,10 @@
+source $::env(MAD_FLOW)/checks.tcl
+
+mad_fence_buffers
+
+set failures [mad_check_global_place]
+if {[llength $failures] > 0} {
+  write_db $::env(RESULTS_DIR)/3_3_place_gp-failed.odb
+  error "[llength $failures] checks failed after global placement:\n[join $failures \n]"
+}
+utl::info FLW 911 "Checks after global placement passed."
