@@ -9,7 +9,8 @@ module mad_eng_lane (
   input  wire        cancel,
   input  wire        slot_valid,
   input  wire        slot_pair,
-  input  wire        slot_first,
+  input  wire        ahead_pair,      // slot one cycle before the lanes
+  input  wire        ahead_first,
   input  wire [31:0] y_in,            // {Q, I} of the slot's stream
   output wire [49:0] acc0,            // {im, re} of the even stream
   output wire [49:0] acc1,
@@ -90,8 +91,16 @@ module mad_eng_lane (
   reg signed [24:0] acc_re [0:1];
   reg signed [24:0] acc_im [0:1];
 
-  wire signed [24:0] base_re = slot_first ? 25'sd0 : acc_re[slot_pair];
-  wire signed [24:0] base_im = slot_first ? 25'sd0 : acc_im[slot_pair];
+  // The sum a slot adds to is picked a cycle early. Its own pair was last
+  // written at least two cycles before, so the early copy is current.
+  reg signed [24:0] base_re;
+  reg signed [24:0] base_im;
+
+  always @(posedge clk) begin
+    base_re <= ahead_first ? 25'sd0 : acc_re[ahead_pair];
+    base_im <= ahead_first ? 25'sd0 : acc_im[ahead_pair];
+  end
+
   wire signed [24:0] total_re = base_re + {{5{prod_re[19]}}, prod_re};
   wire signed [24:0] total_im = base_im + {{5{prod_im[19]}}, prod_im};
 
@@ -99,17 +108,13 @@ module mad_eng_lane (
   wire signed [18:0] y_im = {{3{y_in[31]}}, y_in[31:16]};
   wire signed [18:0] diff_re = y_re - {prod_re[19], prod_re[19:2]};
   wire signed [18:0] diff_im = y_im - {prod_im[19], prod_im[19:2]};
-  wire signed [15:0] left_re;
-  wire signed [15:0] left_im;
 
-  mad_eng_sat16 #(.WIDTH(19)) u_sat_re (.value(diff_re), .result(left_re));
-  mad_eng_sat16 #(.WIDTH(19)) u_sat_im (.value(diff_im), .result(left_im));
-
+  // A cancelled residual is kept wide and limited on its way to the write.
   always @(posedge clk) begin
     if (slot_valid) begin
       if (cancel) begin
-        acc_re[slot_pair] <= {{9{left_re[15]}}, left_re};
-        acc_im[slot_pair] <= {{9{left_im[15]}}, left_im};
+        acc_re[slot_pair] <= {{6{diff_re[18]}}, diff_re};
+        acc_im[slot_pair] <= {{6{diff_im[18]}}, diff_im};
       end else begin
         acc_re[slot_pair] <= total_re;
         acc_im[slot_pair] <= total_im;
@@ -119,6 +124,14 @@ module mad_eng_lane (
 
   assign acc0 = {acc_im[0], acc_re[0]};
   assign acc1 = {acc_im[1], acc_re[1]};
-  assign word_out = {acc_im[1][15:0], acc_re[1][15:0], acc_im[0][15:0], acc_re[0][15:0]};
+  wire signed [15:0] left_re [0:1];
+  wire signed [15:0] left_im [0:1];
+
+  mad_eng_sat16 #(.WIDTH(19)) u_sat_re0 (.value(acc_re[0][18:0]), .result(left_re[0]));
+  mad_eng_sat16 #(.WIDTH(19)) u_sat_im0 (.value(acc_im[0][18:0]), .result(left_im[0]));
+  mad_eng_sat16 #(.WIDTH(19)) u_sat_re1 (.value(acc_re[1][18:0]), .result(left_re[1]));
+  mad_eng_sat16 #(.WIDTH(19)) u_sat_im1 (.value(acc_im[1][18:0]), .result(left_im[1]));
+
+  assign word_out = {left_im[1], left_re[1], left_im[0], left_re[0]};
 
 endmodule

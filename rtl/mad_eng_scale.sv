@@ -75,23 +75,56 @@ module mad_eng_scale (
     end
   end
 
-  // SCALE BY 683
-  // 683 = 512 + 128 + 32 + 8 + 2 + 1, summed in two halves
-  wire signed [24:0] value = hold[walk_part];
-  wire signed [34:0] value_x = {{10{value[24]}}, value};
-
-  reg signed [34:0] upper;
-  reg signed [28:0] lower;
-  reg               product_valid;
-  reg [2:0]         product_part;
+  // PART SELECT
+  reg signed [24:0] value;
+  reg               value_valid;
+  reg [2:0]         value_part;
 
   always @(posedge clk) begin
-    upper        <= (value_x <<< 9) + (value_x <<< 7) + (value_x <<< 5);
-    lower        <= 29'((value_x <<< 3) + (value_x <<< 1) + value_x);
-    product_part <= walk_part;
+    value      <= hold[walk_part];
+    value_part <= walk_part;
   end
 
-  wire signed [17:0] shifted = 18'((upper + {{6{lower[28]}}, lower}) >>> 17);
+  // SCALE BY 683
+  // 683 = 512 + 128 + 32 + 8 + 2 + 1. The six terms are reduced to two by
+  // three carry-save levels, and the one carry-propagate add has its own stage.
+  wire [34:0] value_x = {{10{value[24]}}, value};
+  wire [34:0] term0 = value_x << 9;
+  wire [34:0] term1 = value_x << 7;
+  wire [34:0] term2 = value_x << 5;
+  wire [34:0] term3 = value_x << 3;
+  wire [34:0] term4 = value_x << 1;
+  wire [34:0] term5 = value_x;
+
+  wire [34:0] save0 = term0 ^ term1 ^ term2;
+  wire [34:0] carry0 = ((term0 & term1) | (term0 & term2) | (term1 & term2)) << 1;
+  wire [34:0] save1 = term3 ^ term4 ^ term5;
+  wire [34:0] carry1 = ((term3 & term4) | (term3 & term5) | (term4 & term5)) << 1;
+  wire [34:0] save2 = save0 ^ carry0 ^ save1;
+  wire [34:0] carry2 = ((save0 & carry0) | (save0 & save1) | (carry0 & save1)) << 1;
+  wire [34:0] save3 = save2 ^ carry2 ^ carry1;
+  wire [34:0] carry3 = ((save2 & carry2) | (save2 & carry1) | (carry2 & carry1)) << 1;
+
+  reg [34:0] upper;                   // save and carry of the product
+  reg [34:0] lower;
+  reg        product_valid;
+  reg [2:0]  product_part;
+
+  always @(posedge clk) begin
+    upper        <= save3;
+    lower        <= carry3;
+    product_part <= value_part;
+  end
+
+  reg signed [17:0] shifted;
+  reg               shifted_valid;
+  reg [2:0]         shifted_part;
+
+  always @(posedge clk) begin
+    shifted      <= 18'((upper + lower) >> 17);
+    shifted_part <= product_part;
+  end
+
   wire signed [15:0] limited;
 
   mad_eng_sat16 #(.WIDTH(18)) u_sat (.value(shifted), .result(limited));
@@ -102,7 +135,7 @@ module mad_eng_scale (
 
   always @(posedge clk) begin
     estimate      <= limited;
-    estimate_part <= product_part;
+    estimate_part <= shifted_part;
   end
 
   // ESTIMATE WRITES
@@ -157,7 +190,6 @@ module mad_eng_scale (
   reg [30:0] square_re;
   reg [25:0] power;                   // (re^2 + im^2) >> 6
   reg        power_valid;
-  reg        power_first;
   reg        power_final;
   reg [31:0] energy;
   reg        energy_last;
@@ -167,32 +199,60 @@ module mad_eng_scale (
       square_re <= square;
     if (sum_valid & sum_part[0]) begin
       power       <= 26'(({1'b0, square_re} + {1'b0, square}) >> 6);
-      power_first <= (tag_group == 2'd0) & (tag_prb == 2'd0) & (sum_part[2:1] == 2'd0);
       power_final <= tag_last & (sum_part[2:1] == 2'd3);
     end
   end
 
+  // The energy is summed in carry-save form and resolved once per candidate.
+  // Its start is picked a cycle early, which is safe because powers come at
+  // most every other cycle.
+  reg  [31:0] energy_save;
+  reg  [31:0] energy_carry;
+  reg  [31:0] base_save;
+  reg  [31:0] base_carry;
+  reg         energy_late;
+  wire [31:0] power_x = {6'd0, power};
+  wire        sum_first = (tag_group == 2'd0) & (tag_prb == 2'd0) & (sum_part[2:1] == 2'd0);
+
   always @(posedge clk) begin
-    if (power_valid)
-      energy <= (power_first ? 32'd0 : energy) + {6'd0, power};
+    base_save  <= sum_first ? 32'd0 : energy_save;
+    base_carry <= sum_first ? 32'd0 : energy_carry;
+  end
+
+  always @(posedge clk) begin
+    if (power_valid) begin
+      energy_save  <= base_save ^ base_carry ^ power_x;
+      energy_carry <= ((base_save & base_carry) | (base_save & power_x) | (base_carry & power_x)) << 1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (energy_late)
+      energy <= energy_save + energy_carry;
   end
 
   always @(posedge clk) begin
     if (rst) begin
+      value_valid    <= 1'b0;
       product_valid  <= 1'b0;
+      shifted_valid  <= 1'b0;
       estimate_valid <= 1'b0;
       square_valid   <= 3'd0;
       power_valid    <= 1'b0;
+      energy_late    <= 1'b0;
       energy_last    <= 1'b0;
       done_valid     <= 1'b0;
       done_index     <= 4'd0;
       done_accept    <= 1'b0;
     end else begin
-      product_valid  <= walk_valid;
-      estimate_valid <= product_valid;
+      value_valid    <= walk_valid;
+      product_valid  <= value_valid;
+      shifted_valid  <= product_valid;
+      estimate_valid <= shifted_valid;
       square_valid   <= {square_valid[2:1], estimate_valid};
       power_valid    <= sum_valid & sum_part[0];
-      energy_last    <= power_valid & power_final;
+      energy_late    <= power_valid & power_final;
+      energy_last    <= energy_late;
       done_valid     <= energy_last;
       if (energy_last) begin
         done_index  <= tag_cand;
@@ -202,7 +262,7 @@ module mad_eng_scale (
   end
 
   assign done_energy = energy;
-  assign busy = final_valid | walk_valid | product_valid | estimate_valid | (|square_valid) |
-                power_valid | energy_last | done_valid;
+  assign busy = final_valid | walk_valid | value_valid | product_valid | shifted_valid | estimate_valid | (|square_valid) |
+                power_valid | energy_late | energy_last | done_valid;
 
 endmodule

@@ -91,13 +91,30 @@ module mad_engine (
   wire       prefetch_busy;
 
   // A cancel write lands one cycle after its pair-1 slot leaves the lanes.
-  wire write_clash = cancel & slot3_valid & slot3_pair & (slot3_macro == word[0]);
-  wire wait_prefetch = cancel & (pos == 5'd0) & prefetch_busy;
+  // The clash is decided a cycle ahead from slot 2 and the next word parity,
+  // because fire enables most of the issue flops.
+  reg        write_clash;
+  reg        at_first;                // pos is 0
+  wire       accept;
+  wire       wait_prefetch = cancel & at_first & prefetch_busy;
 
   assign fire = run & ~issue_valid & ~write_clash & ~wait_prefetch;
   assign cmd_ready = ~run & ~dmrs_busy & ~init;
+  assign accept = cmd_valid & cmd_ready;
 
-  wire accept = cmd_valid & cmd_ready;
+  reg        slot2_valid;
+  reg        slot2_pair;
+  reg        slot2_macro;
+
+  wire cancel_next = accept ? cmd_cancel : cancel;
+  wire parity_next = ~accept & (word[0] ^ fire);
+
+  always @(posedge clk) begin
+    if (rst)
+      write_clash <= 1'b0;
+    else
+      write_clash <= cancel_next & slot2_valid & slot2_pair & (slot2_macro == parity_next);
+  end
 
   always @(posedge clk) begin
     if (rst) begin
@@ -109,6 +126,13 @@ module mad_engine (
     end else if (fire & (pos == 5'd23) & last_prb) begin
       run <= 1'b0;
     end
+  end
+
+  always @(posedge clk) begin
+    if (accept)
+      at_first <= 1'b1;
+    else if (fire)
+      at_first <= (pos == 5'd23);
   end
 
   always @(posedge clk) begin
@@ -158,7 +182,7 @@ module mad_engine (
       issue_row   <= word[8:1];
       issue_kt    <= kt;
       issue_sign  <= sign;
-      issue_first <= (pos == 5'd0);
+      issue_first <= at_first;
       issue_last  <= (pos == 5'd23);
     end
   end
@@ -264,9 +288,25 @@ module mad_engine (
   mad_eng_booth_code u_code_sum (.value(sum_value), .negate(sum_negate), .digits(code_sum));
 
   // Cancellation takes the lane operands one cycle earlier than estimation,
-  // because its residual read lands after the multiply has started.
-  wire load0 = cancel ? ref_valid : held_valid;
-  wire load1 = cancel ? held_valid : late_valid;
+  // because its residual read lands after the multiply has started. The loads
+  // are decoded a cycle ahead because they enable every operand flop, and
+  // cancel only changes while the pipeline is empty.
+  wire next_load0 = cancel ? issue_valid : ref_valid;
+  reg  load0;
+  reg  load1;
+  reg  load_any;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      load0    <= 1'b0;
+      load1    <= 1'b0;
+      load_any <= 1'b0;
+    end else begin
+      load0    <= next_load0;
+      load1    <= cancel ? ref_valid : held_valid;
+      load_any <= cancel ? (issue_valid | ref_valid) : (ref_valid | held_valid);
+    end
+  end
 
   reg [17:0] digits_re;
   reg [17:0] digits_dif;
@@ -284,10 +324,26 @@ module mad_engine (
   reg [127:0] h_now;                  // estimates of the run being cancelled
   wire [127:0] h_next;
 
-  wire [127:0] read_word = held_macro ? res_rd_data1 : res_rd_data0;
-  wire [127:0] x_source = cancel ? h_now : read_word;
-  wire [31:0] x_lane0 = load0 ? x_source[31:0] : x_source[63:32];
-  wire [31:0] x_lane1 = load0 ? x_source[95:64] : x_source[127:96];
+  // Operand pick, one-hot {read 1, read 0, estimate} by {odd, even} half,
+  // decoded with the loads.
+  wire       next_macro = ref_valid ? ref_macro : held_macro;
+  reg  [5:0] x_pick;
+
+  always @(posedge clk) begin
+    x_pick[0] <= cancel & next_load0;
+    x_pick[1] <= cancel & ~next_load0;
+    x_pick[2] <= ~cancel & ~next_macro & next_load0;
+    x_pick[3] <= ~cancel & ~next_macro & ~next_load0;
+    x_pick[4] <= ~cancel & next_macro & next_load0;
+    x_pick[5] <= ~cancel & next_macro & ~next_load0;
+  end
+
+  wire [31:0] x_lane0 = ({32{x_pick[0]}} & h_now[31:0]) | ({32{x_pick[1]}} & h_now[63:32]) |
+                        ({32{x_pick[2]}} & res_rd_data0[31:0]) | ({32{x_pick[3]}} & res_rd_data0[63:32]) |
+                        ({32{x_pick[4]}} & res_rd_data1[31:0]) | ({32{x_pick[5]}} & res_rd_data1[63:32]);
+  wire [31:0] x_lane1 = ({32{x_pick[0]}} & h_now[95:64]) | ({32{x_pick[1]}} & h_now[127:96]) |
+                        ({32{x_pick[2]}} & res_rd_data0[95:64]) | ({32{x_pick[3]}} & res_rd_data0[127:96]) |
+                        ({32{x_pick[4]}} & res_rd_data1[95:64]) | ({32{x_pick[5]}} & res_rd_data1[127:96]);
 
   reg       slot1_valid;
   reg       slot1_pair;
@@ -295,13 +351,9 @@ module mad_engine (
   reg       slot1_last;
   reg       slot1_macro;
   reg [7:0] slot1_row;
-  reg       slot2_valid;
-  reg       slot2_pair;
   reg       slot2_first;
   reg       slot2_last;
-  reg       slot2_macro;
   reg [7:0] slot2_row;
-  reg       slot3_first;
   reg       slot3_last;
   reg [7:0] slot3_row;
 
@@ -311,7 +363,7 @@ module mad_engine (
       slot2_valid <= 1'b0;
       slot3_valid <= 1'b0;
     end else begin
-      slot1_valid <= load0 | load1;
+      slot1_valid <= load_any;
       slot2_valid <= slot1_valid;
       slot3_valid <= slot2_valid;
     end
@@ -337,16 +389,27 @@ module mad_engine (
     slot2_macro <= slot1_macro;
     slot2_row   <= slot1_row;
     slot3_pair  <= slot2_pair;
-    slot3_first <= slot2_first;
     slot3_last  <= slot2_last;
     slot3_macro <= slot2_macro;
     slot3_row   <= slot2_row;
   end
 
   // LANES
-  wire [127:0] slot_word = slot3_macro ? res_rd_data1 : res_rd_data0;
-  wire [31:0]  y_lane0 = slot3_pair ? slot_word[63:32] : slot_word[31:0];
-  wire [31:0]  y_lane1 = slot3_pair ? slot_word[127:96] : slot_word[95:64];
+  // The residual word lands in the slot 3 cycle, so its four-way pick is
+  // decoded from slot 2 to keep the select off the read data path.
+  reg [3:0] y_pick;                   // one-hot {macro, pair}
+
+  always @(posedge clk) begin
+    y_pick[0] <= ~slot2_macro & ~slot2_pair;
+    y_pick[1] <= ~slot2_macro & slot2_pair;
+    y_pick[2] <= slot2_macro & ~slot2_pair;
+    y_pick[3] <= slot2_macro & slot2_pair;
+  end
+
+  wire [31:0]  y_lane0 = ({32{y_pick[0]}} & res_rd_data0[31:0]) | ({32{y_pick[1]}} & res_rd_data0[63:32]) |
+                         ({32{y_pick[2]}} & res_rd_data1[31:0]) | ({32{y_pick[3]}} & res_rd_data1[63:32]);
+  wire [31:0]  y_lane1 = ({32{y_pick[0]}} & res_rd_data0[95:64]) | ({32{y_pick[1]}} & res_rd_data0[127:96]) |
+                         ({32{y_pick[2]}} & res_rd_data1[95:64]) | ({32{y_pick[3]}} & res_rd_data1[127:96]);
   wire [49:0]  lane0_acc0;
   wire [49:0]  lane0_acc1;
   wire [49:0]  lane1_acc0;
@@ -356,7 +419,7 @@ module mad_engine (
 
   mad_eng_lane u_lane0 (
     .clk        (clk),
-    .x_load     (load0 | load1),
+    .x_load     (load_any),
     .x_in       (x_lane0),
     .digits_re  (digits_re),
     .digits_dif (digits_dif),
@@ -364,7 +427,8 @@ module mad_engine (
     .cancel     (cancel),
     .slot_valid (slot3_valid),
     .slot_pair  (slot3_pair),
-    .slot_first (slot3_first),
+    .ahead_pair (slot2_pair),
+    .ahead_first (slot2_first),
     .y_in       (y_lane0),
     .acc0       (lane0_acc0),
     .acc1       (lane0_acc1),
@@ -373,7 +437,7 @@ module mad_engine (
 
   mad_eng_lane u_lane1 (
     .clk        (clk),
-    .x_load     (load0 | load1),
+    .x_load     (load_any),
     .x_in       (x_lane1),
     .digits_re  (digits_re),
     .digits_dif (digits_dif),
@@ -381,7 +445,8 @@ module mad_engine (
     .cancel     (cancel),
     .slot_valid (slot3_valid),
     .slot_pair  (slot3_pair),
-    .slot_first (slot3_first),
+    .ahead_pair (slot2_pair),
+    .ahead_first (slot2_first),
     .y_in       (y_lane1),
     .acc0       (lane1_acc0),
     .acc1       (lane1_acc1),
@@ -450,7 +515,7 @@ module mad_engine (
   reg [1:0] land1_prb;
   reg [1:0] land2_prb;
 
-  wire first_fire = fire & cancel & (pos == 5'd0);
+  wire first_fire = fire & cancel & at_first;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -496,8 +561,17 @@ module mad_engine (
 
   // The last word of the previous run still takes its pair-1 operand in the
   // cycle of this copy, so the copy waits for the issue cycle of the new run.
+  reg copy_now;
+
   always @(posedge clk) begin
-    if (cancel & issue_valid & issue_first)
+    if (rst)
+      copy_now <= 1'b0;
+    else
+      copy_now <= first_fire;
+  end
+
+  always @(posedge clk) begin
+    if (copy_now)
       h_now <= h_next;
   end
 
