@@ -48,7 +48,7 @@ clean-tb:
 
 # SIGN-OFF
 SIGNOFF_CORES ?= 8
-PLACED_ODB := $(BUILD)/flow/results/asap7/nuthatch_mad/base/3_3_place_gp.odb
+PLACED_ODB := $(BUILD)/flow/results/asap7/nuthatch_mad/ci/3_3_place_gp.odb
 
 signoff-ci:
 	signoff run signoff/nuthatch_mad.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/ci
