@@ -38,3 +38,13 @@ named in the last column.
      - not run
      - 11,212 with taps, 55.7% of the core with the macros
      - trial_place.rst
+   * - placement after engine pipelining
+     - 2e3afaf
+     - detailed placement and a global route for congestion
+     - -235.7 (-117.9 with ``scan_en`` held at 0)
+     - -676.1 (-12.9 with ``scan_en`` held at 0)
+     - not checked (no clock tree)
+     - 0
+     - not run
+     - 11,351 with taps, 56.0% of the core with the macros
+     - trial_place.rst

@@ -93,3 +93,35 @@ Pipeline the scaler and the engine's select and address stages, hold
 ``scan_en`` at 0 by case analysis in ``func`` and ``msg_off``, and run timing
 repair after placement before judging the remaining structural misses against
 the bound of -51 ps.
+
+Second run, after the engine pipelining
+---------------------------------------
+
+The same flow on commit ``2e3afaf``, whose engine selects the scaler input in
+its own stage, reduces the 683 product by carry-save levels and registers the
+lane operand selects a cycle ahead:
+
+.. code-block:: text
+
+   setup slow: worst -235.7 ps, total negative -676137.4 ps
+   worst to core_clk: -235.7 ps at u_msg/u_engine.u_scale.lower[8]$_DFF_P_/SE
+   worst to reg_clk: -118.4 ps at u_regs.groups_m1[1]$_SDFFE_PP1P_/SE
+   core 40312 um2, cells 88876 (11351 um2 with taps), memories 11236 um2, utilization 56.0%
+   Total          4729630        724476           15.32%             0 /  0 /  0
+
+The engine's data paths no longer lead. The worst paths now start at
+``scan_en``, whose half-period input budget reaches 10,208 scan-enable pins
+through a buffer tree. The flow leaves ``scan_en`` free on purpose, so that
+shift paths get hold repair, while the ``func`` sign-off mode holds it at 0.
+Read with ``scan_en`` held at 0 on the same database:
+
+.. code-block:: text
+
+   CASE setup slow: worst -117.9 ps, total negative -12859.2 ps
+   CASE failing endpoints: 293
+
+The worst path is now the detector's threshold product (``thr_bit`` to
+``product[38]``), followed by the report and occasion control, all before any
+gate sizing. The bound of -51 ps is still missed by 67 ps. The threshold
+product and the remaining 60 to 120 ps paths are the next RTL work, and timing
+repair after placement is the next flow step.

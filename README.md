@@ -21,25 +21,25 @@ Each figure names the run and the commit that gave it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup at SS, `func`, placed | 0 ps at sign-off; -51 ps at the trial placement | -597.6 ps, before timing repair (not met) | trial placement, runs/trial_place.rst | 0553180 |
+| Setup at SS, `func`, placed | 0 ps at sign-off; -51 ps at the trial placement | -117.9 ps with `scan_en` at 0 as in `func`, -235.7 ps with it free, before timing repair (not met) | second placement, runs/trial_place.rst | 2e3afaf |
 | Setup at SS, `msg_off` and `scan_shift` | 0 ps | not run | | |
 | Hold in every mode | 0 ps | not run (no clock tree yet) | | |
 | Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | 2e3afaf |
 | Residual read to updated write | at most 7 cycles | 6, held by an RTL assertion in every bench run | `signoff` bench | 2e3afaf |
 | Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | not run | | |
-| SLVT share | at most 32% of cells | 0% (no repair has run yet) | trial placement | 0553180 |
-| Utilization | 53% at the fixed outline | 55.7% of 40,312 um2 | trial placement | 0553180 |
-| Global-route overflow | 0 | 0 | trial placement | 0553180 |
+| SLVT share | at most 32% of cells | 0% (no repair has run yet) | second placement | 2e3afaf |
+| Utilization | 53% at the fixed outline | 56.0% of 40,312 um2 | second placement | 2e3afaf |
+| Global-route overflow | 0 | 0 | second placement | 2e3afaf |
 | Cells | plan 50,000; the sign-off bar is 150,000 | 58,722 in a generic synthesis at 4 lanes | runs/lane_count.rst | 443f0d9 |
 | Power-down simulation of the final netlist | every always-on flop and output known | not written | | |
 | Coverage, lines and branches | 90% | 99.4% and 98.1% | `signoff` coverage | 2e3afaf |
 | Mutants, all and control | 85% and 70% | 100% and 75% | `signoff` mutants | 2e3afaf |
-| Clamp rule on the placed netlist | no unclamped net | 173 nets leave VDD_MSG, 0 unclamped | scripts/check_domains.tcl | 0553180 |
-| Floorplan and scan rules | all | 8 of 8 pass | scripts/check_floorplan.tcl | 0553180 |
+| Clamp rule on the placed netlist | no unclamped net | 173 nets leave VDD_MSG, 0 unclamped | scripts/check_domains.tcl in `make ci` | 2e3afaf |
+| Floorplan and scan rules | all | 8 of 8 pass | scripts/check_floorplan.tcl in `make ci` | 2e3afaf |
 
-The trial placement was made from the RTL of 0553180 with an early version of
-the egress ready change of 6b13c0c. The engine was pipelined afterwards
-(2e3afaf) and has not been placed yet.
+The layout picture and the placed figures come from the second placement, on
+the RTL of 2e3afaf. The first placement (0553180) missed by 597.6 ps in the
+engine's scaler, which was then pipelined.
 
 ## Documents
 
@@ -74,9 +74,9 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 Open items, also listed in signoff/pending where a check fails:
 
-* Setup at the trial placement misses the bound of -51 ps by 547 ps. The
-  engine's worst stages have since been pipelined, but the result has not been
-  placed. The lane stages still have about 18 to 20 logic levels.
+* Setup after placement misses the trial bound of -51 ps by 67 ps (-117.9 ps
+  with `scan_en` at 0), worst in the detector's threshold product, before any
+  timing repair. The engine lanes still have about 18 to 20 logic levels.
 * The clock trees, routing, GDS, hand-off views and the full `signoff` run in
   every mode have not been run. Nothing is signed off.
 * Scan chains are not stitched (scan flops are swapped in), and the scan shift
