@@ -113,7 +113,7 @@ The engine's data paths no longer lead. The worst paths now start at
 ``scan_en``, whose half-period input budget reaches 10,208 scan-enable pins
 through a buffer tree. The flow leaves ``scan_en`` free on purpose, so that
 shift paths get hold repair, while the ``func`` sign-off mode holds it at 0.
-Read with ``scan_en`` held at 0 on the same database:
+Read with ``scan_en`` held at 0 on the same database (flow/report_func.tcl, run through the flow's ``run`` target):
 
 .. code-block:: text
 
