@@ -89,8 +89,12 @@ if {$mad_mode eq "scan_shift"} {
 
   # Scan ports in functional modes. scan_en stays free rather than held low,
   # so that the shift paths are timed, and repaired for hold, at core_clk too.
-  set_input_delay {*}$outside -max [expr {$core_period / 2}] [get_ports {scan_en scan_in[*]}]
-  set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+  # It is static in function and reaches all 10,000 flops, so its budget is a
+  # fifth of the period.
+  set_input_delay {*}$outside -max [expr {$core_period / 5}] [get_ports scan_en]
+  set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_input_delay {*}$outside -max [expr {$core_period / 2}] [get_ports {scan_in[*]}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
   set_output_delay {*}$outside -max [expr {$core_period / 2}] [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 

@@ -43,10 +43,11 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core of 246 x 164 um from the plan's area estimate, snapped to the rows
-export CORE_AREA ?= 2.16 2.16 248.16 166.16
-export DIE_AREA ?= 0 0 250.32 168.32
-export MAD_FENCE ?= 141.0 18.9 236.0 166.16
+# Core of 255.42 x 170.1 um (630 rows) at 1.5:1 and 53% of the cell area
+# after the clock tree and its repair plus the macros (doc/plan.rst, Floorplan)
+export CORE_AREA ?= 2.16 2.16 257.58 172.26
+export DIE_AREA ?= 0 0 259.74 174.42
+export MAD_FENCE ?= 135.0 18.9 246.0 172.26
 export MAD_FENCE_GAP ?= 1.08
 export MAD_CHANNEL ?= 12.0
 export MAD_M7_BAND ?= 0.0 10.24 30.72
@@ -58,7 +59,7 @@ export MAD_HALO ?= 2.0
 export MACRO_ROWS_HALO_X = $(MAD_HALO)
 export MACRO_ROWS_HALO_Y = $(MAD_HALO)
 export MACRO_PLACE_HALO = $(MAD_HALO) $(MAD_HALO)
-export PLACE_DENSITY ?= 0.62
+export PLACE_DENSITY ?= 0.68
 export MAX_ROUTING_LAYER = M7
 
 export PRE_FLOORPLAN_TCL = $(MAD_FLOW)/pre_floorplan.tcl
@@ -82,6 +83,20 @@ export POST_DETAIL_PLACE_TCL = $(MAD_FLOW)/detail_place.tcl
 # Metrics reports cost half a minute a stage and feed nothing here
 export SKIP_REPORT_METRICS ?= 1
 
-# LATER STAGES
+# CLOCK TREE
+export PRE_CTS_TCL = $(MAD_FLOW)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
+export MAD_CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(MAD_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN ?= 15
+# A cloned clamp would be an AND gate outside u_iso, which the clamp check refuses
+export SKIP_GATE_CLONING = 1
+
+# ROUTING
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(MAD_FLOW)/global_route.tcl
+export POST_FILLCELL_TCL = $(MAD_FLOW)/fill.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(MAD_FLOW)/final.tcl

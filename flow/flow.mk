@@ -1,5 +1,6 @@
 MAD_FLOW_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
 MAD_ROOT := $(abspath $(dir $(MAD_FLOW_MK))..)
+MAD_FLOW := $(MAD_ROOT)/flow
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 MAD_VARIANT ?= base
@@ -9,6 +10,7 @@ MAD_REPORTS = $(MAD_WORK)/reports/asap7/nuthatch_mad/$(MAD_VARIANT)
 MAD_LOGS = $(MAD_WORK)/logs/asap7/nuthatch_mad/$(MAD_VARIANT)
 
 MAD_CI_TIMING_DRIVEN ?= 0
+MAD_CI_ODB := $(MAD_WORK)/results/asap7/nuthatch_mad/ci/3_3_place_gp.odb
 
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes on
 # the command line. DFFHQx4 has no scan twin, and SLVT waits for timing repair.
@@ -21,16 +23,63 @@ MAD_ORFS = cd $(MAD_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 
 MAD_RUN = $(MAD_ORFS) run RUN_SCRIPT=$(MAD_ROOT)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-ci flow-report flow-check flow-faults flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-ci flow-report flow-check flow-faults flow-clean
 
-flow-synth:
-	$(MAD_ORFS) synth
+# STAGES BY CONTENT
+# ORFS redoes a stage when an input is newer. Here each stage runs when the
+# digest of its scripts and its part of config.mk changes, or when the stage
+# before it was redone; the ORFS do- targets then run without date checks.
+MAD_STAMPS = $(MAD_WORK)/stamps/$(MAD_VARIANT)
+MAD_STAMP = $(MAD_FLOW)/stamp.sh
 
-flow-floorplan:
-	$(MAD_ORFS) floorplan
+MAD_IN_synth = $(sort $(wildcard $(MAD_ROOT)/rtl/*.sv)) $(MAD_ROOT)/constraints/nuthatch_mad.sdc \
+  $(MAD_FLOW)/synth_canonicalize.tcl
+MAD_IN_floorplan = $(addprefix $(MAD_FLOW)/,mad.tcl pre_floorplan.tcl floorplan.tcl macros.tcl pdn.tcl pdn_post.tcl)
+MAD_IN_place = $(addprefix $(MAD_FLOW)/,pins.tcl pre_global_place.tcl global_place.tcl scan.tcl checks.tcl \
+  resize.tcl detail_place.tcl)
+MAD_IN_cts = $(addprefix $(MAD_FLOW)/,pre_cts.tcl cts.tcl)
+MAD_IN_route = $(addprefix $(MAD_FLOW)/,global_route.tcl fill.tcl)
+MAD_IN_final = $(MAD_FLOW)/final.tcl
 
-flow-place:
-	$(MAD_ORFS) place
+MAD_SECTIONS_synth = SOURCES LIBRARIES CORNERS SYNTHESIS
+MAD_SECTIONS_floorplan = FLOORPLAN
+MAD_SECTIONS_place = PLACEMENT
+MAD_SECTIONS_cts = CLOCK_TREE
+MAD_SECTIONS_route = ROUTING
+MAD_SECTIONS_final = FINISH
+
+.PHONY: mad-force
+mad-force:
+
+$(MAD_STAMPS)/%.sha: mad-force
+	@mkdir -p $(MAD_STAMPS)
+	@$(MAD_STAMP) $@ "$(MAD_SECTIONS_$*)" $(MAD_IN_$*)
+
+$(MAD_RESULTS)/1_synth.odb: $(MAD_STAMPS)/synth.sha
+	$(MAD_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+$(MAD_RESULTS)/2_floorplan.odb: $(MAD_RESULTS)/1_synth.odb $(MAD_STAMPS)/floorplan.sha
+	$(MAD_ORFS) do-floorplan
+
+$(MAD_RESULTS)/3_place.odb: $(MAD_RESULTS)/2_floorplan.odb $(MAD_STAMPS)/place.sha
+	$(MAD_ORFS) do-place
+
+$(MAD_RESULTS)/4_cts.odb: $(MAD_RESULTS)/3_place.odb $(MAD_STAMPS)/cts.sha
+	$(MAD_ORFS) do-cts
+
+$(MAD_RESULTS)/5_route.odb: $(MAD_RESULTS)/4_cts.odb $(MAD_STAMPS)/route.sha
+	$(MAD_ORFS) do-route
+
+$(MAD_RESULTS)/6_final.odb: $(MAD_RESULTS)/5_route.odb $(MAD_STAMPS)/final.sha
+	$(MAD_ORFS) do-finish
+	$(MAD_ORFS) do-gds
+
+flow-synth: $(MAD_RESULTS)/1_synth.odb
+flow-floorplan: $(MAD_RESULTS)/2_floorplan.odb
+flow-place: $(MAD_RESULTS)/3_place.odb
+flow-cts: $(MAD_RESULTS)/4_cts.odb
+flow-route: $(MAD_RESULTS)/5_route.odb
+flow-final: $(MAD_RESULTS)/6_final.odb
 
 MAD_CI = $(MAKE) --no-print-directory -f $(MAD_FLOW_MK) MAD_VARIANT=ci
 
@@ -53,3 +102,8 @@ flow-faults: flow-place
 
 flow-clean:
 	rm -rf $(MAD_RESULTS) $(MAD_REPORTS) $(MAD_LOGS) $(MAD_WORK)/objects/asap7/nuthatch_mad/$(MAD_VARIANT)
+
+# One ORFS target of the variant, without its prerequisites (restarts)
+.PHONY: run_orfs_target
+run_orfs_target:
+	$(MAD_ORFS) $(T)

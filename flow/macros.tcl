@@ -2,7 +2,8 @@ source $::env(MAD_FLOW)/mad.tcl
 
 # The fakeram pins are all on the west edge (M4). A pair shares one channel:
 # the west macro is mirrored (MY) so that its pins face east, the east one
-# stays R0. Every macro is flush with the north edge of the core or the fence.
+# stays R0. Every macro is flush with the north edge of the core or the fence,
+# or stacked under one that is.
 set channel $::env(MAD_CHANNEL)
 set halo $::env(MAD_HALO)
 lassign [mad_core_box] cx0 cy0 cx1 cy1
@@ -31,7 +32,7 @@ proc mad_place {inst x top orient} {
   return [expr {$x + $width}]
 }
 
-# RE memories, west half along the north edge: MY | channel | R0 R0-back-to-MY | channel | R0
+# RE memories in the west half: MY, channel, R0 back to back with MY, channel, R0
 set x $cx0
 set x [mad_place [lindex $re 0] $x $cy1 MY]
 set x [mad_place [lindex $re 1] [expr {$x + $channel}] $cy1 R0]

@@ -343,8 +343,10 @@ proc mad_inverter_level {net iterms max_fanout master prefix} {
     foreach cluster [mad_split_loads $loads $max_fanout] {
       set name ${prefix}_$count
       incr count
+      # The net must not share the inverter's name: a SPEF reader would take
+      # its nodes for the inverter's pins
       set inverter [odb::dbInst_create $block $master $name]
-      set out [odb::dbNet_create $block $name]
+      set out [odb::dbNet_create $block ${name}_out]
       set sx 0
       set sy 0
       foreach load $cluster {

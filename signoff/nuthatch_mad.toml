@@ -46,7 +46,7 @@ input_ns = [0.0, 0.5086]
 [[timing.port]]
 name = "scan_en"
 modes = ["func", "msg_off"]
-input_ns = [0.0, 0.5086]
+input_ns = [0.0, 0.2034]
 
 [[timing.port]]
 name = "reg_rst_n"
