@@ -1,5 +1,8 @@
 source $::env(MAD_FLOW)/checks.tcl
 
+# Chains are stitched on the global placement, before the buffers of repair
+source $::env(MAD_FLOW)/scan.tcl
+
 mad_fence_buffers
 
 set failures [mad_check_global_place]

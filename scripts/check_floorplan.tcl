@@ -278,6 +278,180 @@ proc mad_check_scan {} {
     lappend problems "no scan flops"
   }
   mad_result scan $problems
+  mad_check_scan_chains
+}
+
+# SCAN CHAINS
+# Sixteen chains from scan_in[i] over SI and QN to scan_out[i], those of
+# VDD_MSG through their clamp; each flop on one chain, each chain in one domain
+# and on one clock, and the chains of a domain and clock within one flop
+proc mad_scan_clock {net} {
+  set start [$net getName]
+  if {[info exists ::mad::scan_clock($start)]} {
+    return $::mad::scan_clock($start)
+  }
+  set found "a path deeper than 64 cells"
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      set found [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      set found "undriven [$net getName]"
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set next NULL
+    if {[string match ICG* $master]} {
+      set next [[$inst findITerm CLK] getNet]
+    } elseif {[mad_is_helper_cell $inst] && ![string match TIE* $master]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+    }
+    if {$next eq "NULL"} {
+      set found "[$inst getName] ($master)"
+      break
+    }
+    set net $next
+  }
+  set ::mad::scan_clock($start) $found
+  return $found
+}
+
+# Flops of one chain from its output back to its input, or an error
+proc mad_scan_trace {index} {
+  set block [mad_block]
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  if {$out_port eq "NULL" || $in_port eq "NULL"} {
+    error "chain $index has no port pair"
+  }
+  set net [$out_port getNet]
+  set flops {}
+  set clamps 0
+  while {1} {
+    if {$net eq "NULL"} {
+      error "chain $index is open after [llength $flops] flops"
+    }
+    if {[$in_port getNet] eq $net} {
+      break
+    }
+    foreach bterm [$net getBTerms] {
+      if {$bterm ne $out_port} {
+        error "chain $index reaches port [$bterm getName] after [llength $flops] flops"
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || $driver eq ""} {
+      error "chain $index: net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master] && [[$driver getMTerm] getName] eq "QN"} {
+      if {[info exists ::mad::scan_seen([$inst getName])]} {
+        set other $::mad::scan_seen([$inst getName])
+        error [expr {$other == $index ? "chain $index loops at [$inst getName]" : "[$inst getName] is on chains $other and $index"}]
+      }
+      set ::mad::scan_seen([$inst getName]) $index
+      lappend flops $inst
+      set net [[$inst findITerm SI] getNet]
+      continue
+    }
+    if {[mad_is_helper_cell $inst] && ![string match TIE* $master]} {
+      set next NULL
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getNet]
+        }
+      }
+      set net $next
+      continue
+    }
+    if {$index >= 12 && $clamps == 0 && [llength $flops] == 0 && [string match u_iso/* [$inst getName]]} {
+      set data {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[lindex [mad_scan_source [$iterm getNet]] 0] ne "pwr_iso_en"} {
+          lappend data $iterm
+        }
+      }
+      if {[llength $data] != 1} {
+        error "clamp [$inst getName] of chain $index has [llength $data] inputs not driven from pwr_iso_en"
+      }
+      incr clamps
+      set net [[lindex $data 0] getNet]
+      continue
+    }
+    error "chain $index runs into [$inst getName] ($master) after [llength $flops] flops"
+  }
+  if {$index >= 12 && $clamps == 0} {
+    error "chain $index reaches scan_out\[$index\] without its clamp"
+  }
+  return [lreverse $flops]
+}
+
+proc mad_check_scan_chains {} {
+  set problems {}
+  array unset ::mad::scan_seen
+  array unset ::mad::scan_clock
+  set groups [dict create]
+  set lengths {}
+  for {set index 0} {$index < 16} {incr index} {
+    if {[catch {mad_scan_trace $index} flops]} {
+      lappend problems $flops
+      lappend lengths -
+      continue
+    }
+    lappend lengths [llength $flops]
+    set kinds [dict create]
+    foreach inst $flops {
+      set clock_net [[$inst findITerm CLK] getNet]
+      set clock [expr {$clock_net eq "NULL" ? "no clock" : [mad_scan_clock $clock_net]}]
+      dict incr kinds "[expr {[mad_in_msg $inst] ? "VDD_MSG" : "VDD"}] $clock"
+    }
+    set want [expr {$index >= 12 ? "VDD_MSG" : "VDD"}]
+    if {[dict size $kinds] != 1} {
+      lappend problems "chain $index mixes [join [dict keys $kinds] {, }]"
+      continue
+    }
+    set kind [lindex [dict keys $kinds] 0]
+    lassign $kind domain clock
+    if {$domain ne $want} {
+      lappend problems "chain $index holds $domain flops, not $want"
+    }
+    if {$clock ni {core_clk reg_clk}} {
+      lappend problems "chain $index is clocked from $clock"
+    }
+    dict lappend groups $kind [llength $flops]
+  }
+  utl::info FLW 928 "Scan chains: lengths $lengths."
+
+  set missing 0
+  foreach inst [mad_std_cells] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![info exists ::mad::scan_seen([$inst getName])]} {
+      if {$missing < 5} {
+        lappend problems "[$inst getName] is on no chain"
+      }
+      incr missing
+    }
+  }
+  if {$missing > 5} {
+    lappend problems "[expr {$missing - 5}] more flops are on no chain"
+  }
+  dict for {kind sizes} $groups {
+    set spread [expr {[tcl::mathfunc::max {*}$sizes] - [tcl::mathfunc::min {*}$sizes]}]
+    utl::info FLW 929 "Scan chains on $kind: [llength $sizes], lengths [lsort -integer -unique $sizes]."
+    if {$spread > 1} {
+      lappend problems "chains on $kind differ in length by $spread flops"
+    }
+  }
+  set ::mad::scan_problems $problems
+  mad_result scan_chains $problems
 }
 
 # ROUTING LAYERS
