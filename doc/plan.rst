@@ -392,8 +392,37 @@ RTL freeze:
    * - Total
      - 21,386
 
-At 53% that is a core of about 40,400 um2, 246 x 164 um. The outline is fixed
-at RTL freeze from the routed cell area of the first full pass.
+At 53% that is a core of about 40,400 um2, 246 x 164 um.
+
+The first full pass on the frozen RTL (commit 2e3afaf, run ``r1`` in runs/)
+stopped at the clock-tree stage, so the outline is fixed from its placed area
+with the growth that the tree and its repair showed there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area, um2
+   * - Placed cells with taps (``base`` placement of 2e3afaf)
+     - 11,351
+   * - Clock tree, balance buffers and repair, about 4%
+     - 450
+   * - 10 memories
+     - 11,236
+   * - Total
+     - 23,037
+
+At 53% the core is 43,466 um2. At 1.5:1 that is 255.42 x 170.1 um, which is
+630 rows. The chain's tie cells (about 450 um2) leave when the chains are
+stitched, which gives the tree and repair of the final run some room.
+
+The fence is sized from its own content. VDD_MSG held 7,329 um2 of the placed
+cells, far above the plan's 14,000-cell estimate, and at 95 x 145 um the
+fence was 76% full without the memories' halos, so the first pass could not
+legalise the repair buffers there. It is now 111 x 153.36 um (x = 135 to
+246 um, up to the north edge), 17,023 um2 with 4,213 um2 of memories, so the
+cells fill about 60% of the rest. The strips south (16.7 um) and east (11.6 um)
+of it stay always-on.
 
 * The four RE memories stand along the north edge in the west half, in mirrored
   pairs whose pin edges face a shared channel. The lanes sit in a row under
@@ -401,7 +430,7 @@ at RTL freeze from the routed cell area of the first full pass.
 * The profile memories are stacked in one column next to the combiner, at the
   boundary to the fence.
 * The fence holds the four VDD_MSG memories along its north edge and the engine
-  below them, at about 95 x 145 um. It stops short of the south and east edges,
+  below them, at 111 x 153.36 um. It stops short of the south and east edges,
   which keep always-on strips for the clamps, the report and the egress
   registers, and it covers the six bump sites at x = 175 and 225 um.
 * Macros are flush with the core edge or the fence edge.
@@ -414,6 +443,163 @@ at RTL freeze from the routed cell area of the first full pass.
 * M8 and M9 carry power only. Bumps lie on a 50 um grid from (25, 25) um in a
   power and ground checkerboard, and over the fence the power bumps carry
   VDD_MSG.
+
+Power grid
+----------
+
+flow/pdn.tcl builds two grids, one over the core on VDD and VSS and one over
+the fence on VDD_MSG and VSS, and flow/pdn_post.tcl joins them. Both share
+the rails and the straps up to M7 and on M9. Widths and pitches are in um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Straps
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails on the rows, joined by V1 all along
+   * - M5
+     - 0.12
+     - 5.4
+     - one VSS and one power strap, vertical
+   * - M6
+     - 0.288
+     - 5.4
+     - one VSS and one power strap, horizontal
+   * - M7
+     - 0.544
+     - 30.72
+     - seven pairs in the free part of each band period, none in a band
+   * - M8, core
+     - 2.0
+     - 6.4
+     - VSS and VDD, horizontal
+   * - M8, fence
+     - 2.0
+     - 12.8
+     - VSS, VDD_MSG, VDD_MSG on core tracks, the fourth track left free
+   * - M9
+     - 2.0
+     - 6.4
+     - VSS and the grid's power net, vertical
+
+No VDD bump lies over the always-on strips south and east of the fence, so
+pdn_post.tcl carries VDD across the fence on the free M8 track, and VSS on the
+core's VSS tracks, with one M8 shape from the core strap's end on one side to
+its start on the other. The fence's VSS M7 straps meet the core's below the
+fence as well. The fence's M8 straps come from one ``add_pdn_stripe`` with
+the three nets listed, because pdngen drops the VDD_MSG straps of a second
+call on the same layer.
+
+We sized the straps with scripts/grid_model.py. It builds a resistor network
+of VDD, VDD_MSG and VSS from the calls in pdn.tcl and pdn_post.tcl and from
+the rows, cells and memories of a placed database, and solves it for the drop
+at every cell and memory. Its inputs are:
+
+* Resistances as the sign-off takes them: the kit's per-length figures at each
+  layer's minimum width (M5 0.463, M6 0.380, M7 0.401 ohm/sq), M8 and M9 as
+  M7 since the kit gives none, and 17.2, 11.8, 8.2 and 6.3 ohm a cut for V1 to
+  V3, V4 and V5, V6 and V7, and V8. Cut arrays follow each connection's cut
+  pitch.
+* Sources at the M9 vias of each net under a bump pad, taken as 20 um square.
+  Power bumps are on the sites where column plus row is even, so the first
+  site (25, 25) carries VDD, and (175, 75), (225, 25) and (225, 125) carry
+  VDD_MSG.
+* Load at 1.25 times the peak budget (95 mW, 32 mW of it on VDD_MSG). Each
+  memory draws its limit at one access per cycle, and the rest of each
+  domain's budget is spread over its cells by area. The load is an estimate.
+
+At 1.25 times the load the bar is 3%, the same as 2.4% at the peak. The model
+exits non-zero above it. ``make grid-model`` runs it on the base placement,
+and ``make grid-model-fault`` shows it failing on M8 and M9 at a tenth of
+their width (16.4% on VDD) and refusing to run without the VDD_MSG bumps. It
+also refuses a placement of another floorplan. Its straps were compared track
+by track with the grids that pdngen and pdn_post.tcl built on both placements
+below, and all agree.
+
+The derivation, first on the placement of the earlier 246 x 164 um core:
+
+* The stock grid had 1.6 um straps on M8 and M9, two M7 pairs a band period
+  and no M8 across the fence. VDD dropped 17.5%, since the east strip drew
+  its current through two M8 straps under the fence.
+* Straps of 2.0 um, the deck's widest, still left VDD at 12%. The east strip
+  is only 12 um wide, so it must be fed across the fence.
+* With VDD and VSS carried over the fence, VDD_MSG and VSS share the fence's
+  M8. Of the patterns that pdngen builds, one VSS and two VDD_MSG tracks in
+  four balanced the two best.
+* With two M7 pairs, current from M8 ran up to 15 um along the M6 straps
+  (1.3 ohm/um) to reach the cells. Six pairs took VDD_MSG from 3.41% to 2.98%
+  and VSS from 3.78% to 2.99%. With the tight pair below they take 54% of the
+  free M7, where global routing had used 0.45% of M7.
+* The current floorplan (255.42 x 170.1 um, fence from x = 135 to 246 um) puts
+  the east strip almost wholly in the M7 band from 245.76 to 256 um. A tight
+  pair (0.1 um apart) right after each band reaches it.
+
+.. list-table:: Worst drop at 1.25 times the peak budget, % of 0.63 V
+   :header-rows: 1
+
+   * - Grid and placement
+     - VDD
+     - VDD_MSG
+     - VSS
+   * - Stock grid, earlier floorplan
+     - 17.5
+     - 4.13
+     - 7.10
+   * - This grid, earlier floorplan
+     - 2.45
+     - 2.87
+     - 2.86
+   * - Stock grid, current floorplan
+     - 110
+     - 4.48
+     - 101
+   * - This grid, current floorplan
+     - 2.73
+     - 3.28
+     - 3.05
+   * - This grid, current floorplan, 30 um pads
+     - 2.53
+     - 2.92
+     - 2.77
+
+On the current floorplan the grid misses the bar on VDD_MSG and VSS: 2.63%
+and 2.44% at the peak budget, against 2.4%. The fence is wider, and its west
+memories lie further from the VDD_MSG bumps. Larger bump pads would close it,
+as would memories nearer the bump columns. The other checkerboard phase gives
+VDD_MSG and VSS 2.64% at 1.25 times the load but VDD 3.54%, with one VDD bump
+fewer. The sign-off ``ir`` check on the routed database, with the measured
+power, decides.
+
+The model reads high against the sign-off's solver. On a trial routing of the
+earlier placement with this grid, but without a clock tree, the sign-off
+measured 106.1 mW in the workload's overlap window and found the drops below.
+The model, given the same power for each instance, found the worst cell of each
+net in the same place.
+
+.. list-table:: Worst drop at the measured power, % of 0.63 V (no clock tree)
+   :header-rows: 1
+
+   * - Net
+     - Sign-off ``ir``
+     - Model
+   * - VDD
+     - 8.55
+     - 10.6
+   * - VDD_MSG
+     - 1.73
+     - 2.71
+   * - VSS
+     - 9.20
+     - 10.1
+
+Those VDD and VSS drops sit in the channels between the RE memories, where
+the read-data flops drew about 68 uW each on the unbuffered clock net. They
+say nothing of the grid with a clock tree in place.
 
 Budgets
 -------

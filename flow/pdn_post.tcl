@@ -40,3 +40,68 @@ if {$joins == 0} {
   error "no VSS strap of the fence lines up with one of the core grid"
 }
 utl::info FLW 909 "VSS: $joins M7 joins between the core and fence grids."
+
+# M8 BRIDGES
+# The core grid's M8 straps also stop short of the fence. Where a VDD or VSS
+# track has pieces on both sides and nothing of another net lies on it within
+# the spacing, one shape fills the gap. VDD reaches the always-on strips east
+# and south of the fence only this way.
+set bridge_nets {VDD VSS}
+set bridge_spacing 1.0
+set m8 [[[ord::get_db] getTech] findLayer M8]
+set fence_x0 [mad_dbu $fx0]
+set fence_x1 [mad_dbu $fx1]
+set fence_y1 [mad_dbu $fy1]
+set clear [mad_dbu $bridge_spacing]
+
+set others {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [$sbox getTechLayer] eq $m8} {
+        lappend others [list [$net getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+}
+
+set bridges [dict create VDD 0 VSS 0]
+foreach name $bridge_nets {
+  set net [$block findNet $name]
+  set west [dict create]
+  set east {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m8} continue
+      if {[$sbox yMin] < $fence_y0 || [$sbox yMax] > $fence_y1} continue
+      if {[$sbox xMax] <= $fence_x0} {
+        dict set west "[$sbox yMin] [$sbox yMax]" [$sbox xMax]
+      } elseif {[$sbox xMin] >= $fence_x1} {
+        lappend east [list [$sbox yMin] [$sbox yMax] [$sbox xMin]]
+      }
+    }
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach piece $east {
+    lassign $piece y0 y1 x1
+    if {![dict exists $west "$y0 $y1"]} continue
+    set x0 [dict get $west "$y0 $y1"]
+    set free 1
+    foreach other $others {
+      lassign $other owner ox0 oy0 ox1 oy1
+      if {$owner ne $name && $ox1 > $x0 && $ox0 < $x1 && $oy1 > $y0 - $clear && $oy0 < $y1 + $clear} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      odb::dbSBox_create $swire $m8 $x0 $y0 $x1 $y1 STRIPE
+      dict incr bridges $name
+    }
+  }
+}
+if {[dict get $bridges VDD] == 0} {
+  error "no VDD track crosses the fence on M8, so the always-on strips have no feed"
+}
+utl::info FLW 940 "M8: [dict get $bridges VDD] VDD and [dict get $bridges VSS] VSS bridges across the fence."

@@ -1,0 +1,24 @@
+# SUPPLY GRID MODEL
+PYTHON ?= python3
+GRID_ODB ?= build/flow/results/asap7/nuthatch_mad/base/3_place.odb
+GRID_WORK ?= build/ir/grid
+GRID_MODEL = $(PYTHON) scripts/grid_model.py --odb $(GRID_ODB) --work $(GRID_WORK)
+
+.PHONY: grid-model grid-model-fault
+
+grid-model:
+	$(GRID_MODEL)
+
+# Two bad inputs: M8 and M9 at a tenth of their width must fail on the drop
+# (exit 1), and a grid without its VDD_MSG bumps must fail to run (exit 2)
+grid-model-fault:
+	mkdir -p $(GRID_WORK)
+	sed -E 's/(-layer M[89] .*-width )2\.0/\10.2/' flow/pdn.tcl > $(GRID_WORK)/pdn_thin.tcl
+	test $$(grep -cE -- '-layer M[89] .*-width 0\.2' $(GRID_WORK)/pdn_thin.tcl) -ge 3
+	$(GRID_MODEL) --pdn $(GRID_WORK)/pdn_thin.tcl > $(GRID_WORK)/fault_thin.log 2>&1; \
+	  status=$$?; cat $(GRID_WORK)/fault_thin.log; \
+	  test $$status -eq 1 && grep -q '^grid model: FAIL' $(GRID_WORK)/fault_thin.log
+	$(GRID_MODEL) --drop-bumps VDD_MSG > $(GRID_WORK)/fault_bumps.log 2>&1; \
+	  status=$$?; cat $(GRID_WORK)/fault_bumps.log; \
+	  test $$status -eq 2 && grep -q 'no bump carries VDD_MSG' $(GRID_WORK)/fault_bumps.log
+	@echo "grid-model-fault: both bad inputs failed as they should"
