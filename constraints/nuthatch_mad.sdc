@@ -95,7 +95,10 @@ if {$mad_mode eq "scan_shift"} {
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
   set_input_delay {*}$outside -max [expr {$core_period / 2}] [get_ports {scan_in[*]}]
   set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-  set_output_delay {*}$outside -max [expr {$core_period / 2}] [get_ports {scan_out[*]}]
+  # scan_out[15:12] pass clamps driven straight from pwr_iso_en, whose own
+  # budget is 510 ps, so the tester's logic next to the pins gets a fifth of
+  # the period on these outputs.
+  set_output_delay {*}$outside -max [expr {$core_period / 5}] [get_ports {scan_out[*]}]
   set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
   # Register port

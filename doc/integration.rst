@@ -34,9 +34,13 @@ the specification are in doc/plan.rst ("Ports"). The block sets the rest:
    * - ``scan_en``
      - ``core_clk``
      - input 20%, since it fans out to every scan flop and clock gate
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in``
      - ``core_clk``
-     - input and output 50%
+     - input 50%
+   * - ``scan_out``
+     - ``core_clk``
+     - output 20%, since ``scan_out[15:12]`` pass clamps driven straight from
+       ``pwr_iso_en``, which has 510 ps of its own
    * - ``irq``
      - ``reg_clk``
      - output 1.1 ns, as the register port
