@@ -66,7 +66,7 @@ domain-check-fault:
 
 # LANDING CHECKS
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := model-test signoff-ci flow-ci domain-check domain-check-fault signoff-early
+CI_STEPS := model-test signoff-ci flow-ci scan-check-fault domain-check domain-check-fault signoff-early
 
 ci:
 	@pass=0; fail=0; \
@@ -77,4 +77,39 @@ ci:
 	done; \
 	echo "ci: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
 
+# FULL RUN
+# Rebuilds the layout to GDS, writes the views, and runs every sign-off check
+# and every project script on the result. Each step runs even when an earlier
+# one failed, and the last line counts them.
+FINAL_DIR     := $(BUILD)/flow/results/asap7/nuthatch_mad/base
+FINAL_ODB     := $(FINAL_DIR)/6_final.odb
+FINAL_NETLIST := $(FINAL_DIR)/6_final.v
+
+signoff-full:
+	signoff run signoff/nuthatch_mad.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full
+
+floorplan-final:
+	$(MAKE) --no-print-directory -f flow/flow.mk run_orfs_target NUM_CORES=$(THREADS) \
+	  T="run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final MAD_CHECK_STAGE=6_final"
+
+domain-final:
+	DOMAIN_ODB=$(FINAL_ODB) openroad -exit -no_init -threads $(THREADS) scripts/check_domains.tcl
+
+SIGNOFF_STEPS := flow-final views views-check views-check-fault floorplan-final domain-final \
+  scan-sim scan-sim-fault fourstate-sim fourstate-sim-fault powerdown-sim powerdown-sim-fault \
+  slvt-share slvt-share-fault residual-latency residual-latency-fault grid-model grid-model-fault \
+  signoff-full
+
+signoff:
+	@pass=0; fail=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step $$(date +%T)"; \
+	  if $(MAKE) --no-print-directory $$step NUM_CORES=8; then pass=$$((pass+1)); echo "step $$step: pass"; \
+	  else fail=$$((fail+1)); echo "step $$step: FAIL"; fi; \
+	done; \
+	echo "signoff: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+.PHONY: signoff signoff-full floorplan-final domain-final
+
 -include flow/flow.mk
+-include mk/scan.mk mk/netsim.mk mk/targets.mk mk/grid.mk mk/views.mk
