@@ -61,6 +61,16 @@ modes = ["func", "msg_off"]
 input_ns = [0.0, 0.2034]
 
 [[timing.port]]
+name = "scan_in*"
+modes = ["func", "msg_off"]
+input_ns = [0.0, 0.5086]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "msg_off"]
+output_ns = [0.0, 0.2034]
+
+[[timing.port]]
 name = "reg_rst_n"
 modes = ["func", "msg_off"]
 input_ns = [0.0, 1.017]
