@@ -24,7 +24,7 @@ if {$block eq "NULL"} {
 
 set fence_group ""
 foreach group [$block getGroups] {
-  if {[$group getName] eq "PD_MSG"} {
+  if {[$group getName] eq "msg_fence"} {
     set fence_group $group
   }
 }
@@ -33,14 +33,32 @@ proc in_msg {inst} {
   global fence_group
   if {$fence_group ne ""} {
     set group [$inst getGroup]
-    return [expr {$group ne "NULL" && [$group getName] eq "PD_MSG"}]
+    return [expr {$group ne "NULL" && [$group getName] eq "msg_fence"}]
   }
   return [string match "u_msg/*" [$inst getName]]
 }
 
+# Timing repair may swap the clamp's inputs, so either input serves, as long
+# as the other one comes from outside VDD_MSG
 proc is_clamp_input {iterm} {
   set inst [$iterm getInst]
-  return [expr {[string match "u_iso/*" [$inst getName]] && [[$inst getMaster] getName] eq "AND2x2_ASAP7_75t_R" && [[$iterm getMTerm] getName] eq "A"}]
+  if {![string match "u_iso/*" [$inst getName]] || ![regexp {^AND2x[0-9]+_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach other [$inst getITerms] {
+    if {$other eq $iterm || ![$other isInputSignal] || [$other getNet] eq "NULL"} {
+      continue
+    }
+    foreach source [[$other getNet] getITerms] {
+      if {[$source isOutputSignal] && [in_msg [$source getInst]]} {
+        return 0
+      }
+    }
+    if {[llength [[$other getNet] getITerms]] > 0} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # NETS LEAVING VDD_MSG
