@@ -11,9 +11,11 @@ supply VDD_MSG.
 
 ![Placed layout](runs/place_layout.png)
 
-**Status: not signed off.** The design is at the trial-netlist stage: full RTL,
-testbench, constraints and a placed database. Clock tree, routing, GDS and the
-full sign-off run have not been done yet.
+**Status: not signed off.** RTL frozen at 2e3afaf. The first full pass on the
+new outline (255.42 x 170.1 um) reached global routing with every internal
+path met and 0 overflow; detailed routing, GDS, views and the full `signoff`
+run have not finished. Figures below that predate this are from the trial
+placement; the current open items are in signoff/pending.
 
 ## Targets
 
