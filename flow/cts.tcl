@@ -82,26 +82,51 @@ set port_net [[$block findBTerm reg_clk] getNet]
 lassign [[$block findBTerm reg_clk] getFirstPinLocation] found bx by
 set stage 0
 set previous {}
-for {set round 0} {$round < 10} {incr round} {
+set balance_insts {}
+for {set round 0} {$round < 12} {incr round} {
   set core_mean [mean_clock_arrival core_clk slow]
   set reg_mean [mean_clock_arrival reg_clk slow]
   set gap [expr {$core_mean - $reg_mean}]
   utl::info FLW 932 [format "Clock balance at the slow corner: core_clk %.1f ps, reg_clk %.1f ps; fast corner %.1f and %.1f ps." \
     $core_mean $reg_mean [mean_clock_arrival core_clk fast] [mean_clock_arrival reg_clk fast]]
-  if {$gap < $tolerance} break
+  if {abs($gap) < $tolerance} break
 
-  # One buffer first to learn the delay of a stage, then two thirds of the
-  # estimated rest each round. The first buffer drives the tree's root and is
+  # Overshoot: take out the newest balance buffer (named, never an empty
+  # list, which would strip every buffer) and stop after one more reading.
+  if {$gap < 0} {
+    if {[llength $balance_insts] == 0} break
+    set newest [get_cells -quiet [lindex $balance_insts end]]
+    if {[llength $newest] != 1} {
+      utl::error FLW 933 "Balance buffer [lindex $balance_insts end] not found."
+    }
+    remove_buffers $newest
+    set balance_insts [lrange $balance_insts 0 end-1]
+    estimate_parasitics -placement
+    set core_mean [mean_clock_arrival core_clk slow]
+    set reg_mean [mean_clock_arrival reg_clk slow]
+    utl::info FLW 932 [format "Clock balance at the slow corner after removing one buffer: core_clk %.1f ps, reg_clk %.1f ps." \
+      $core_mean $reg_mean]
+    break
+  }
+
+  # One buffer first to learn the delay of a stage, then half of the
+  # estimated rest each round: the first buffer drives the tree's root and is
   # faster than the later ones, so a full estimate overshoots.
   set count 1
   if {$previous ne {}} {
     set step [expr {max(($reg_mean - $previous) / $inserted, 5.0)}]
-    set count [expr {max(1, int(0.67 * $gap / $step))}]
+    set count [expr {max(1, int(0.5 * $gap / $step))}]
   }
   for {set i 0} {$i < $count} {incr i} {
-    insert_buffer -buffer_cell $balance_cell -net [get_nets [$port_net getName]] \
+    set name reg_clk_balance_$stage
+    # insert_buffer appends a number to the name and returns the instance
+    set made [insert_buffer -buffer_cell $balance_cell -net [get_nets [$port_net getName]] \
       -location [list [mad_um $bx] [expr {[mad_um $by] + 2.0}]] \
-      -buffer_name reg_clk_balance_$stage -net_name reg_clk_balance_$stage
+      -buffer_name $name -net_name $name]
+    if {$made eq {} || [$block findInst [get_full_name $made]] eq "NULL"} {
+      utl::error FLW 934 "insert_buffer did not make a buffer named after $name."
+    }
+    lappend balance_insts [get_full_name $made]
     incr stage
   }
   set previous $reg_mean

@@ -373,13 +373,19 @@ module mad_report (
       if (queue_count != 2'd0) begin
         m_axis_tdata <= queue_data[read_ptr];
         m_axis_tuser <= queue_kind[read_ptr];
-        m_axis_tlast <= queue_last[read_ptr];
       end else begin
         m_axis_tdata <= stage3_data;
         m_axis_tuser <= s3_kind;
-        m_axis_tlast <= s3_last;
       end
     end
+  end
+
+  // TLAST is a control output: known from reset on
+  always @(posedge clk) begin
+    if (rst)
+      m_axis_tlast <= 1'b0;
+    else if (out_take)
+      m_axis_tlast <= (queue_count != 2'd0) ? queue_last[read_ptr] : s3_last;
   end
 
   // EVENTS
