@@ -95,19 +95,40 @@ floorplan-final:
 domain-final:
 	DOMAIN_ODB=$(FINAL_ODB) openroad -exit -no_init -threads $(THREADS) scripts/check_domains.tcl
 
-SIGNOFF_STEPS := flow-final views views-check views-check-fault floorplan-final domain-final \
-  scan-sim scan-sim-fault fourstate-sim fourstate-sim-fault powerdown-sim powerdown-sim-fault \
-  slvt-share slvt-share-fault residual-latency residual-latency-fault grid-model grid-model-fault \
-  signoff-full
+# After the flow, six groups run side by side; the steps of a group run in
+# order, each with its log in build/signoff-steps. Every step runs even when
+# another failed, and the last line counts them.
+SIGNOFF_STEP_DIR := $(BUILD)/signoff-steps
+SIGNOFF_GROUP_views  := views views-check views-check-fault
+SIGNOFF_GROUP_checks := floorplan-final domain-final slvt-share slvt-share-fault residual-latency \
+  residual-latency-fault grid-model grid-model-fault
+SIGNOFF_GROUP_scan   := scan-sim scan-sim-fault
+SIGNOFF_GROUP_reset  := fourstate-sim fourstate-sim-fault
+SIGNOFF_GROUP_power  := powerdown-sim powerdown-sim-fault
+SIGNOFF_GROUP_signoff := signoff-full
+SIGNOFF_GROUPS := views checks scan reset power signoff
 
 signoff:
+	@mkdir -p $(SIGNOFF_STEP_DIR); rm -f $(SIGNOFF_STEP_DIR)/*.status
+	@echo "== flow-final $$(date +%T)"; \
+	if $(MAKE) --no-print-directory flow-final NUM_CORES=8; then echo pass > $(SIGNOFF_STEP_DIR)/flow-final.status; \
+	else echo FAIL > $(SIGNOFF_STEP_DIR)/flow-final.status; fi
+	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_GROUPS)) $(addprefix signoff-group-,$(SIGNOFF_GROUPS)) || true
 	@pass=0; fail=0; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "== $$step $$(date +%T)"; \
-	  if $(MAKE) --no-print-directory $$step NUM_CORES=8; then pass=$$((pass+1)); echo "step $$step: pass"; \
-	  else fail=$$((fail+1)); echo "step $$step: FAIL"; fi; \
+	for step in flow-final $(foreach g,$(SIGNOFF_GROUPS),$(SIGNOFF_GROUP_$(g))); do \
+	  status=$$(cat $(SIGNOFF_STEP_DIR)/$$step.status 2>/dev/null || echo "NOT RUN"); \
+	  echo "step $$step: $$status"; \
+	  if [ "$$status" = pass ]; then pass=$$((pass+1)); else fail=$$((fail+1)); fi; \
 	done; \
 	echo "signoff: $$pass passed, $$fail failed"; [ $$fail -eq 0 ]
+
+signoff-group-%:
+	@for step in $(SIGNOFF_GROUP_$*); do \
+	  echo "== $$step $$(date +%T)"; \
+	  if $(MAKE) --no-print-directory $$step NUM_CORES=2 THREADS=2 > $(SIGNOFF_STEP_DIR)/$$step.log 2>&1; then \
+	    echo pass > $(SIGNOFF_STEP_DIR)/$$step.status; echo "step $$step: pass $$(date +%T)"; \
+	  else echo FAIL > $(SIGNOFF_STEP_DIR)/$$step.status; echo "step $$step: FAIL $$(date +%T)"; fi; \
+	done
 
 .PHONY: signoff signoff-full floorplan-final domain-final
 

@@ -394,8 +394,9 @@ RTL freeze:
 
 At 53% that is a core of about 40,400 um2, 246 x 164 um.
 
-The first full pass on the frozen RTL (commit 2e3afaf, run ``r1`` in runs/)
-stopped at the clock-tree stage, so the outline is fixed from its placed area
+The RTL was frozen at commit 2e3afaf. The outline was meant to come from the
+routed cell area, but the first full pass on the frozen RTL (run ``r1`` in
+runs/) stopped at the clock-tree stage, so it is fixed from the placed area
 with the growth that the tree and its repair showed there:
 
 .. list-table::
@@ -415,6 +416,13 @@ with the growth that the tree and its repair showed there:
 At 53% the core is 43,466 um2. At 1.5:1 that is 255.42 x 170.1 um, which is
 630 rows. The chain's tie cells (about 450 um2) leave when the chains are
 stitched, which gives the tree and repair of the final run some room.
+
+Changes to the RTL after freeze, each with the report or test that called for
+it:
+
+* ae6ed4a: ``m_axis_tlast`` gets a synchronous reset. The four-state
+  simulation of the placed netlist found it unknown after reset until the
+  first report beat.
 
 The fence is sized from its own content. VDD_MSG held 7,329 um2 of the placed
 cells, far above the plan's 14,000-cell estimate, and at 95 x 145 um the

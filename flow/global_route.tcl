@@ -9,11 +9,22 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-global_route -start_incremental
 repair_design_helper
 repair_timing_helper
 mad_fence_buffers 1
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+
+# ROUTE AGAIN
+# The first full pass ran the repair inside global_route -start_incremental;
+# its -end_incremental after the legalisation had not ended after three and a
+# half hours, where a route of every net takes three minutes. Every net is
+# routed again here. On the first pass's tree this second route ended with
+# 227 overflows in 5.0 million resources (18.6% usage) after its 30
+# congestion iterations, in small spots, where the first had none; it is let
+# through with -allow_congestion for the detailed router to settle, and its
+# figure is written to the log and to congestion_post_repair.rpt.
+global_route -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 
 mad_check_clamps
 estimate_parasitics -global_routing

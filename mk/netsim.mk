@@ -23,11 +23,24 @@ powerdown-sim:
 	exit $$status
 
 # FAULTS
-# Both targets must fail. The first cuts the reset of the ingress open register,
-# which s_axis_tready follows. The second bypasses the res_valid clamp.
+# Each broken netlist must fail its run: the target passes only on exit
+# status 1 with a RESULT FAIL line, so that an error (status 2), a crash or a
+# missing verdict is never taken for a caught fault. The first cuts the reset
+# of the ingress open register, which s_axis_tready follows. The second
+# bypasses the res_valid clamp.
 fourstate-sim-fault:
-	$(NETSIM) fourstate --netlist $(NETLIST) --fault cut-ready-reset --out $(NETSIM_BUILD)/fourstate-fault
+	@mkdir -p $(NETSIM_BUILD)
+	@$(NETSIM) fourstate --netlist $(NETLIST) --fault cut-ready-reset --out $(NETSIM_BUILD)/fourstate-fault \
+	  > $(NETSIM_BUILD)/fourstate-fault.log 2>&1; status=$$?; cat $(NETSIM_BUILD)/fourstate-fault.log; \
+	  if [ $$status -eq 1 ] && grep -q '^RESULT FAIL fourstate' $(NETSIM_BUILD)/fourstate-fault.log; then \
+	    echo "fourstate-sim-fault: the cut reset was seen"; \
+	  else echo "fourstate-sim-fault: NOT SEEN (exit $$status)"; exit 1; fi
 
 powerdown-sim-fault:
-	$(NETSIM) powerdown --netlist $(NETLIST) --case $(NETSIM_CASE) --fault bypass-clamp --stop-at-fail \
-	  --out $(NETSIM_BUILD)/powerdown-fault
+	@mkdir -p $(NETSIM_BUILD)
+	@$(NETSIM) powerdown --netlist $(NETLIST) --case $(NETSIM_CASE) --fault bypass-clamp --stop-at-fail \
+	  --out $(NETSIM_BUILD)/powerdown-fault > $(NETSIM_BUILD)/powerdown-fault.log 2>&1; status=$$?; \
+	  cat $(NETSIM_BUILD)/powerdown-fault.log; \
+	  if [ $$status -eq 1 ] && grep -q '^RESULT FAIL powerdown' $(NETSIM_BUILD)/powerdown-fault.log; then \
+	    echo "powerdown-sim-fault: the bypassed clamp was seen"; \
+	  else echo "powerdown-sim-fault: NOT SEEN (exit $$status)"; exit 1; fi

@@ -48,3 +48,23 @@ named in the last column.
      - not run
      - 11,351 with taps, 56.0% of the core with the macros
      - trial_place.rst
+   * - first pass to the clock tree (r1)
+     - 2e3afaf
+     - clock tree with repair, stopped in its last legalisation
+     - +0.009 after repair
+     - 0
+     - +12.9 ps after repair
+     -
+     - not run
+     - not read
+     - cts_trial.rst
+   * - first full pass on the derived outline (run 2)
+     - 2e3afaf
+     - clock tree; stopped in the global-route stage
+     - -192.2 after the tree, -175.1 at global route (4 ``scan_out`` ports)
+     - -0.763 after the tree, -0.695 at global route
+     - +15.0 ps after the tree; met after the global-route repair
+     - 0
+     - not run
+     - 52.8% of 43,447 um2 after the tree
+     - full_pass_1.rst

@@ -1,5 +1,7 @@
 include = "signoff/nuthatch_mad.limits.toml"
 design = "design.json"
+# A flat block of about 90,000 cells: every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/nuthatch_mad/base/1_2_yosys.v"
