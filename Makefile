@@ -86,7 +86,7 @@ FINAL_ODB     := $(FINAL_DIR)/6_final.odb
 FINAL_NETLIST := $(FINAL_DIR)/6_final.v
 
 signoff-full:
-	signoff run signoff/nuthatch_mad.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full
+	signoff run signoff/nuthatch_mad.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/full $(SIGNOFF_ARGS)
 
 floorplan-final:
 	$(MAKE) --no-print-directory -f flow/flow.mk run_orfs_target NUM_CORES=$(THREADS) \
@@ -130,7 +130,12 @@ signoff-group-%:
 	  else echo FAIL > $(SIGNOFF_STEP_DIR)/$$step.status; echo "step $$step: FAIL $$(date +%T)"; fi; \
 	done
 
-.PHONY: signoff signoff-full floorplan-final domain-final
+# Layout picture of the final GDS for runs/ (KLayout's Python module)
+PYTHON_EXE ?= python3
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/6_final.gds runs/final_layout.png --width 1600
+
+.PHONY: signoff signoff-full floorplan-final domain-final layout-picture
 
 -include flow/flow.mk
 -include mk/scan.mk mk/netsim.mk mk/targets.mk mk/grid.mk mk/views.mk

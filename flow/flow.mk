@@ -23,7 +23,7 @@ MAD_ORFS = cd $(MAD_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 
 MAD_RUN = $(MAD_ORFS) run RUN_SCRIPT=$(MAD_ROOT)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-final flow-ci flow-report flow-check flow-faults flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-ci flow-report flow-check flow-faults flow-clean
 
 # STAGES BY CONTENT
 # ORFS redoes a stage when an input is newer. Here each stage runs when the
@@ -39,6 +39,7 @@ MAD_IN_place = $(addprefix $(MAD_FLOW)/,pins.tcl pre_global_place.tcl global_pla
   resize.tcl detail_place.tcl)
 MAD_IN_cts = $(addprefix $(MAD_FLOW)/,pre_cts.tcl cts.tcl)
 MAD_IN_route = $(addprefix $(MAD_FLOW)/,global_route.tcl fill.tcl)
+MAD_IN_eco = $(MAD_FLOW)/eco.tcl
 MAD_IN_final = $(MAD_FLOW)/final.tcl
 
 MAD_SECTIONS_synth = SOURCES LIBRARIES CORNERS SYNTHESIS
@@ -46,6 +47,7 @@ MAD_SECTIONS_floorplan = FLOORPLAN
 MAD_SECTIONS_place = PLACEMENT
 MAD_SECTIONS_cts = CLOCK_TREE
 MAD_SECTIONS_route = ROUTING
+MAD_SECTIONS_eco = ROUTING
 MAD_SECTIONS_final = FINISH
 
 .PHONY: mad-force
@@ -67,8 +69,13 @@ $(MAD_RESULTS)/3_place.odb: $(MAD_RESULTS)/2_floorplan.odb $(MAD_STAMPS)/place.s
 $(MAD_RESULTS)/4_cts.odb: $(MAD_RESULTS)/3_place.odb $(MAD_STAMPS)/cts.sha
 	$(MAD_ORFS) do-cts
 
-$(MAD_RESULTS)/5_route.odb: $(MAD_RESULTS)/4_cts.odb $(MAD_STAMPS)/route.sha
-	$(MAD_ORFS) do-route
+$(MAD_RESULTS)/5_3_fillcell.odb: $(MAD_RESULTS)/4_cts.odb $(MAD_STAMPS)/route.sha
+	$(MAD_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
+
+# The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run
+# again on the same routed database
+$(MAD_RESULTS)/5_route.odb: $(MAD_RESULTS)/5_3_fillcell.odb $(MAD_STAMPS)/eco.sha
+	$(call MAD_RUN,flow/eco.tcl)
 
 $(MAD_RESULTS)/6_final.odb: $(MAD_RESULTS)/5_route.odb $(MAD_STAMPS)/final.sha
 	$(MAD_ORFS) do-finish
@@ -78,7 +85,8 @@ flow-synth: $(MAD_RESULTS)/1_synth.odb
 flow-floorplan: $(MAD_RESULTS)/2_floorplan.odb
 flow-place: $(MAD_RESULTS)/3_place.odb
 flow-cts: $(MAD_RESULTS)/4_cts.odb
-flow-route: $(MAD_RESULTS)/5_route.odb
+flow-route: $(MAD_RESULTS)/5_3_fillcell.odb
+flow-eco: $(MAD_RESULTS)/5_route.odb
 flow-final: $(MAD_RESULTS)/6_final.odb
 
 MAD_CI = $(MAKE) --no-print-directory -f $(MAD_FLOW_MK) MAD_VARIANT=ci

@@ -3,10 +3,13 @@ design = "design.json"
 # A flat block of about 90,000 cells: every tool gets three times its time-out
 patience = 3
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/nuthatch_mad/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/nuthatch_mad/base/6_final.odb"
-gds = "build/flow/results/asap7/nuthatch_mad/base/6_final.gds"
+synth = "build/flow/results/asap7/nuthatch_mad/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/nuthatch_mad/$variant/6_final.odb"
+gds = "build/flow/results/asap7/nuthatch_mad/$variant/6_final.gds"
 
 # Peak workload: the overlap window that the workload run prints
 [power]
