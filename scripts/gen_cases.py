@@ -535,6 +535,29 @@ def build_strong():
     return [config.segment(beats)], ["clipped %d" % clip]
 
 
+def build_crowded():
+    # Sixteen users with PUSCH on one root. ACT_THR lets the stronger seven through in
+    # pass 1, and the other nine are estimated again in pass 2 from the residual that
+    # those cancellations left. Their estimates are large, so one LSB of a cancelled RE
+    # often moves a reported energy. The seed is one where the cancellation rounding
+    # reaches the report.
+    rng = random.Random(8088)
+    config = Config(groups=1, roots=(97,), passes=2, dmrs=True, ncs=8, det_thr=20,
+                    seed=0x2DB7, zstep=8)
+    layout = [(0, zone, rng.randrange(8), True) for zone in rng.sample(range(17), 16)]
+    users = small_occasion(rng, config, layout, prach_amp=70, dmrs_amp=120)
+    beats, clip = occasion_beats(config, users, rng, prach_noise=30.0)
+    probe = run_single(config, beats, act_thr=0xFFFFFFFF)
+    expect_candidates(probe, users)
+    energies = sorted(c.energy for c in probe.candidates)
+    config.act_thr = (energies[8] + energies[9]) // 2
+    occasion = run_single(config, beats)
+    first = sum(1 for c in occasion.candidates if c.pass_number == 1)
+    assert occasion.passes_run == 2 and first >= 7, "crowded: %d passes, %d users in pass 1" \
+        % (occasion.passes_run, first)
+    return [config.segment(beats)], ["clipped %d" % clip]
+
+
 BUILDERS = [
     ("workload", build_workload,
      "Two occasions with 16 streams, 4 roots, DMRS and four passes. Each has 16 candidates, and a "
@@ -556,6 +579,9 @@ BUILDERS = [
      "One occasion with 2 roots, NCS of 8 and a low threshold, giving more than 16 detections."),
     ("strong", build_strong,
      "One occasion with 16 streams and two users near full scale, whose energies reach bit 27."),
+    ("crowded", build_crowded,
+     "One occasion with 4 streams, 1 root and 16 users with PUSCH. Seven are cancelled in "
+     "pass 1, and the other nine are estimated again in pass 2 from that residual."),
 ]
 
 

@@ -1788,10 +1788,12 @@ module nuthatch_mad_tb;
       int zero;
       int overflow;
       int strong_case;
-      cycle_limit = 250000;
+      int crowded;
+      cycle_limit = 280000;
       load_case("zero_cand", zero);
       load_case("overflow", overflow);
       load_case("strong", strong_case);
+      load_case("crowded", crowded);
       start_device(1'b0);
       verbose = 1'b1;
       run_case_exact(zero);
@@ -1812,6 +1814,11 @@ module nuthatch_mad_tb;
       run_case_exact(overflow);
       run_case_exact(strong_case);
       step = "second pass";
+      check_quiet();
+
+      // Pass 2 estimates from a cancelled residual
+      run_case_exact(crowded);
+      step = "crowded";
       check_quiet();
       finish_run();
     endtask
