@@ -44,6 +44,11 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 remove_fillers
+
+# A routed database loads without global routes, and the incremental router
+# then builds broken trees from it for the resizer (RSZ-0074), so every net
+# is routed globally first
+global_route -allow_congestion -congestion_iterations 30
 global_route -start_incremental
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning -verbose
