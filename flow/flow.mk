@@ -4,6 +4,8 @@ MAD_FLOW := $(MAD_ROOT)/flow
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 MAD_VARIANT ?= base
+# ECO on the routed database (flow/eco.tcl): MAD_ECO=1 runs it
+MAD_ECO ?= 0
 MAD_WORK = $(MAD_ROOT)/build/flow
 MAD_RESULTS = $(MAD_WORK)/results/asap7/nuthatch_mad/$(MAD_VARIANT)
 MAD_REPORTS = $(MAD_WORK)/reports/asap7/nuthatch_mad/$(MAD_VARIANT)
@@ -73,9 +75,15 @@ $(MAD_RESULTS)/5_3_fillcell.odb: $(MAD_RESULTS)/4_cts.odb $(MAD_STAMPS)/route.sh
 	$(MAD_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run
-# again on the same routed database
+# again on the same routed database. It is off by default: on the routed
+# database of the second full pass its repair stopped with RSZ-0074.
 $(MAD_RESULTS)/5_route.odb: $(MAD_RESULTS)/5_3_fillcell.odb $(MAD_STAMPS)/eco.sha
+ifeq ($(MAD_ECO),1)
 	$(call MAD_RUN,flow/eco.tcl)
+else
+	cp $(MAD_RESULTS)/5_3_fillcell.odb $@
+	cp $(MAD_RESULTS)/5_1_grt.sdc $(MAD_RESULTS)/5_route.sdc
+endif
 
 $(MAD_RESULTS)/6_final.odb: $(MAD_RESULTS)/5_route.odb $(MAD_STAMPS)/final.sha
 	$(MAD_ORFS) do-finish
