@@ -36,6 +36,8 @@ proc mad_check_utilization {} {
   set used 0.0
   foreach inst [[mad_block] getInsts] {
     set master [$inst getMaster]
+    # Fill takes the rest of the rows after routing and is not utilization
+    if {[$master getType] eq "CORE_SPACER" || [string match FILLER* [$master getName]]} continue
     set used [expr {$used + [mad_um [$master getWidth]] * [mad_um [$master getHeight]]}]
   }
   set percent [expr {100.0 * $used / $core_area}]
