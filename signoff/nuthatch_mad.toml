@@ -2,6 +2,8 @@ include = "signoff/nuthatch_mad.limits.toml"
 design = "design.json"
 # A flat block of about 90,000 cells: every tool gets three times its time-out
 patience = 3
+# reg_clk is core_clk divided by two at the chip top, rising edges aligned
+related_clocks = [["core_clk", "reg_clk"]]
 
 [vars]
 variant = "base"
@@ -90,3 +92,8 @@ name = "*"
 modes = ["scan_shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every register-port response is OKAY"
