@@ -417,6 +417,9 @@ At 53% the core is 43,466 um2. At 1.5:1 that is 255.42 x 170.1 um, which is
 630 rows. The chain's tie cells (about 450 um2) leave when the chains are
 stitched, which gives the tree and repair of the final run some room.
 
+The routed design of the second full pass (runs/) fills 52.9% of this core
+with its cells and macros, fill left out, so the outline stands.
+
 Changes to the RTL after freeze, each with the report or test that called for
 it:
 

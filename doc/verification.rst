@@ -226,6 +226,6 @@ Known weaknesses
   because the workload, transfer and resets runs come near the limit of 10 s
   of CPU time once a mutant is selected. Shorter runs would make them
   repeatable.
-* Scan is not exercised by the bench. The scan shift simulation, the
-  four-state reset simulation and the power-down simulation of the final
-  netlist are not written yet.
+* Scan is not exercised by the bench. It is covered only by the scan shift
+  simulation of the final netlist (``make scan-sim``), which shifts every
+  chain but runs no capture cycle.

@@ -68,3 +68,13 @@ named in the last column.
      - not run
      - 52.8% of 43,447 um2 after the tree
      - full_pass_1.rst
+   * - second full pass, to GDS (run 3)
+     - ae6ed4a (flow of 3495a7f)
+     - GDS and a full ``signoff`` run; the ECO stage stopped (RSZ-0074)
+     - -129.1 at sign-off (10 endpoints); -58.9 at global route
+     - -0.239 at sign-off
+     - -10.5 ps at FF in ``scan_shift``, -4.9 ps at FF in ``func``
+     - 0
+     - 1 after detailed routing
+     - 52.9% of 43,447 um2 with the macros, fill left out
+     - full_pass_2.rst

@@ -62,8 +62,63 @@ second route then moved wires under those paths again. A trial of this hook
 on run 2's tree ended its second route with 227 overflows in the west of the
 fence; here it had none. TNS after the second route was -255.9 ps.
 
+Detailed route and finish
+-------------------------
+
+Detailed routing took 1 h 58 min on 8 threads, with a peak of 34 GB. The
+violations fell from 24,963 after the first iteration to 3,019 after the
+second, 2,159 after the third and 1 after the 24th. That one stayed to the
+64th iteration::
+
+  violation type: Metal Spacing
+          srcs: inst:u_frontend.u_prof1.u_macro net:u_frontend.u_prof0.macro_rd\[0\]
+          bbox = (115.2000, 130.2240) - (115.2240, 130.2720) on Layer M4
+
+It lies on the pin edge of the profile memory ``u_prof1``, where the read
+data of ``u_prof0`` passes. Fill took 6 min 41 s and the final report
+14 min 29 s.
+
+ECO
+---
+
+The ECO stage (flow/eco.tcl, in a copy variant of this run) read the routed
+database and its own extraction::
+
+  [INFO FLW-0940] ECO before: setup -129.1 ps, hold -4.3 ps, setup TNS -251.3 ps.
+
+Its repair stopped twice on the same net, once as written and once with a
+global route of every net ahead of the incremental mode::
+
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place24333/Y' and net 'net24331' at grid (255075, 89775): found route to 1 pins, expected 41
+
+The stage is now off by default (``MAD_ECO=1`` runs it), and the final
+database of this run is the routed one without an ECO.
+
+Worst path
+----------
+
+The one setup miss of note, from ``u_scale.walk_part[1]`` to
+``u_scale.value[6]`` (-129.1 ps at SS), carries seven hold buffers in series,
+0.46 ns of its 1.11 ns of data delay::
+
+  u_msg/hold36408/Y (BUFx2_ASAP7_75t_R)   0.0771
+  u_msg/hold36409/Y (BUFx2_ASAP7_75t_R)   0.0802
+  u_msg/hold36410/Y (BUFx2_ASAP7_75t_R)   0.0520
+  u_msg/hold30420/Y (BUFx2_ASAP7_75t_R)   0.0262
+  u_msg/hold36411/Y (BUFx2_ASAP7_75t_R)   0.0776
+  hold36412/Y (BUFx2_ASAP7_75t_R)         0.0820
+  hold30421/Y (BUFx2_ASAP7_75t_R)         0.0532
+
+Two came from the repair after the tree and five from the repair at global
+route. Both sessions hold the slow and the fast corner at once, and the path
+starts and ends behind the VDD_MSG clock gate. We have not yet compared the
+hold slack of this path at the fast corner in the flow with the sign-off's.
+The other nine setup endpoints miss by 28 ps or less.
+
 What it decided
 ---------------
 
 * Routes that follow a repair move the parasitics by tens of picoseconds, so
-  the last misses are mended after detailed routing (flow/eco.tcl).
+  the last misses are to be mended after detailed routing. The ECO stage
+  that does it has not yet run through on a routed database.
+* The hold buffers on the worst path point at the two-corner hold repair.
