@@ -115,6 +115,64 @@ starts and ends behind the VDD_MSG clock gate. We have not yet compared the
 hold slack of this path at the fast corner in the flow with the sign-off's.
 The other nine setup endpoints miss by 28 ps or less.
 
+Sign-off
+--------
+
+``make signoff-full`` ran on the final database with 5 jobs. Structure and
+crossings were run again after core_clk and reg_clk were declared related
+and the OKAY responses listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Checks
+   * - Pass
+     - lock, design, bench, coverage, size, equiv, structure, crossings,
+       placement, grid, lvs, macros, parasitics, corners, exceptions,
+       constrained, sdc, power, gatesim
+   * - Fail
+     - slack, clocks, electrical (port buffers), ir, routing
+   * - Not applicable
+     - frozen, rebuilt, antenna
+   * - Not finished when this was written
+     - drc, rtl, mutants, goals, faults, levels, record
+
+The misses, as the run printed them::
+
+  fail setup/func/SS: -0.12912 ns (at least 0), u_msg/u_engine.u_scale.walk_part[1]$_SDFFE_PP0P_/QN to u_msg/u_engine.u_scale.value[6]$_DFF_P_/D; 10 of 31618 endpoints miss, by 0.2391 ns in all
+  fail hold/scan_shift/FF: -0.01045 ns (at least 0), s_axil_wdata[28] to u_regs.write_data[28]$_DFFE_PN_/D; 57 of 21410 endpoints miss, by 0.2566 ns in all
+  fail port_skew/func/SS/core_clk: 0.12731 ns (at most 0.050863), u_msg/u_engine.u_scale.upper[10]$_DFF_P_/CLK at 0.4917, mean 0.3644; 773 of 9992 port registers over
+  fail slew/func/TT: 130.26 ps (at most 60), u_msg/u_engine.slot3_row[0]$_DFF_P_/CLK; 161 of 10206 pins over
+  fail port_buffers: 9 ports meet logic with no buffer or pad between: scan_in[8], scan_out[0], scan_out[10], scan_out[12], scan_out[13] and 4 more
+  fail drop/VDD: 2.6722 % (at most 2.4), 16.8 mV at clkload701 (194.427, 17.55)
+  fail drop/VSS: 2.7438 % (at most 2.4), 17.3 mV at u_msg/u_est1.u_macro (237.61, 151.008)
+  fail rules/Metal_Spacing/M4: 1 in .../routing/violations.txt: inst:u_frontend.u_prof1.u_macro and u_frontend.u_prof0.macro_rd[0] at 115.212 130.248 um
+
+The project's scripts on the same database and netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scan-sim, scan-sim-fault
+     - pass, 16 chains, 0 wrong bits; the broken chains fail
+   * - fourstate-sim, fourstate-sim-fault
+     - pass; the cut reset of s_axis_tready is seen
+   * - powerdown-sim
+     - control run passes (21,891 cycles); the run with VDD_MSG off had not
+       finished
+   * - slvt-share, residual-latency and their faults
+     - 2.18% SLVT; 6 cycles on the RTL; both faults fail
+   * - domain-final, floorplan-final
+     - 177 nets leave VDD_MSG, 0 unclamped; 9 of 9 rules after fill was left
+       out of the utilization (93.5% with it)
+   * - views, views-check, views-check-fault
+     - written one corner a session; the M7 rule holds and its faults fail
+   * - grid-model, grid-model-fault
+     - VDD 2.66%, VDD_MSG 3.29%, VSS 3.05% against 3% (fail); faults fail
+
 What it decided
 ---------------
 
@@ -122,3 +180,5 @@ What it decided
   the last misses are to be mended after detailed routing. The ECO stage
   that does it has not yet run through on a routed database.
 * The hold buffers on the worst path point at the two-corner hold repair.
+* Clock skew at the port registers and the scan-port buffers need work in the
+  tree and port stages before the next pass.
