@@ -95,7 +95,7 @@ floorplan-final:
 domain-final:
 	DOMAIN_ODB=$(FINAL_ODB) openroad -exit -no_init -threads $(THREADS) scripts/check_domains.tcl
 
-# After the flow, six groups run side by side; the steps of a group run in
+# After the flow, seven groups run side by side; the steps of a group run in
 # order, each with its log in build/signoff-steps. Every step runs even when
 # another failed, and the last line counts them.
 SIGNOFF_STEP_DIR := $(BUILD)/signoff-steps
@@ -104,9 +104,10 @@ SIGNOFF_GROUP_checks := floorplan-final domain-final slvt-share slvt-share-fault
   residual-latency-fault grid-model grid-model-fault
 SIGNOFF_GROUP_scan   := scan-sim scan-sim-fault
 SIGNOFF_GROUP_reset  := fourstate-sim fourstate-sim-fault
-SIGNOFF_GROUP_power  := powerdown-sim powerdown-sim-fault
+SIGNOFF_GROUP_power  := powerdown-sim
+SIGNOFF_GROUP_powerfault := powerdown-sim-fault
 SIGNOFF_GROUP_signoff := signoff-full
-SIGNOFF_GROUPS := views checks scan reset power signoff
+SIGNOFF_GROUPS := views checks scan reset power powerfault signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_STEP_DIR); rm -f $(SIGNOFF_STEP_DIR)/*.status

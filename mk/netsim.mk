@@ -15,11 +15,15 @@ NETSIM       := $(PYTHON) scripts/netsim.py
 fourstate-sim:
 	$(NETSIM) fourstate --netlist $(NETLIST) --out $(NETSIM_BUILD)/fourstate
 
-# Both runs go ahead even when the first fails
+# The two runs take about an hour each on the final netlist, so they run side
+# by side, and each goes ahead even when the other fails
 powerdown-sim:
-	@status=0; \
-	$(NETSIM) control --netlist $(NETLIST) --case $(NETSIM_CASE) --out $(NETSIM_BUILD)/control || status=1; \
+	@mkdir -p $(NETSIM_BUILD); status=0; \
+	$(NETSIM) control --netlist $(NETLIST) --case $(NETSIM_CASE) --out $(NETSIM_BUILD)/control \
+	  > $(NETSIM_BUILD)/control.log 2>&1 & control=$$!; \
 	$(NETSIM) powerdown --netlist $(NETLIST) --case $(NETSIM_CASE) --out $(NETSIM_BUILD)/powerdown || status=1; \
+	wait $$control || status=1; \
+	cat $(NETSIM_BUILD)/control.log; \
 	exit $$status
 
 # FAULTS

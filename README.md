@@ -94,7 +94,7 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 | `make flow-place` | Synthesis, floorplan and placement |
 | `make flow-report` | Placed timing, congestion, utilization and the layout picture |
 | `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps (`MAD_ECO=1` adds the ECO stage) |
-| `make signoff` | The flow to GDS, then the views, the project's scripts with their faults and `signoff run` in six parallel groups. Ends with `signoff: N passed, N failed` |
+| `make signoff` | The flow to GDS, then the views, the project's scripts with their faults and `signoff run` in seven parallel groups. Ends with `signoff: N passed, N failed` |
 
 ## Open
 
