@@ -217,6 +217,29 @@ proc mad_is_helper_cell {inst} {
   return $::mad::helper($name)
 }
 
+# A clock-tree dummy load drives nothing. It follows its driver and does not
+# count as a load, so that a leaf buffer of the fence's tree with one joins
+# the fence as well.
+proc mad_is_dummy_load {inst} {
+  if {![mad_is_helper_cell $inst]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # The logic of u_msg seeds the fence. Buffers, inverters and ties join it when
 # their driver is in VDD_MSG or all their loads are, until nothing changes,
 # wherever repair put them and whatever name it gave them. With legalize set,
@@ -258,6 +281,7 @@ proc mad_fence_buffers {{legalize 0}} {
           }
           foreach other [$net getITerms] {
             if {[$other getInst] eq $inst || ![$other isInputSignal]} continue
+            if {[mad_is_dummy_load [$other getInst]]} continue
             incr loads
             if {[dict exists $inside [[$other getInst] getName]]} {
               incr loads_in
