@@ -98,5 +98,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MAD_FLOW)/global_route.tcl
 export POST_FILLCELL_TCL = $(MAD_FLOW)/fill.tcl
 
+# ECO
+# Setup paths within this margin (ps) at the slow corner are searched for hold
+# buffers, which go where the fast corner keeps this much hold slack (ps)
+export MAD_ECO_SETUP_MARGIN ?= 10
+export MAD_ECO_HOLD_KEEP ?= 25
+
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(MAD_FLOW)/final.tcl

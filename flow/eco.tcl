@@ -5,15 +5,14 @@ set block [mad_block]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# One rule file serves both corners, so the same SPEF is read for each
-proc mad_eco_extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$name.spef
-  write_spef $spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $spef
-  }
+# Placement estimates serve the nets that the ECO changes, and the extraction
+# every other net. One rule file serves both corners.
+estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 proc mad_eco_slack {label} {
@@ -21,68 +20,143 @@ proc mad_eco_slack {label} {
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   utl::info FLW 940 [format "ECO %s: setup %.1f ps, hold %.1f ps, setup TNS %.1f ps." $label $setup $hold $tns]
-  return [list $setup $hold]
 }
 
-mad_eco_extract 5_4_eco_before
-lassign [mad_eco_slack "before"] setup hold
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
-
-if {$setup >= 0 && $hold >= 0} {
-  utl::info FLW 941 "ECO: nothing to mend."
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-  exit
-}
+mad_eco_slack before
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
 
 # PLACEMENT BEFORE
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
+set touched [dict create]
+proc mad_eco_touch {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set ::touched [$net getName] 1
+    }
+  }
+}
 
-# REPAIR
 remove_fillers
 
-# A routed database loads without global routes, and the incremental router
-# then builds broken trees from it for the resizer (RSZ-0074), so every net
-# is routed globally first
-global_route -allow_congestion -congestion_iterations 30
-global_route -start_incremental
+# HOLD BUFFERS ON SETUP PATHS
+# The repair after the tree times hold on placement estimates, which can
+# leave hold buffers on a path that then misses setup and needs none of them
+# for hold. A buffer goes when the hold slack through it, less its own delay,
+# keeps MAD_ECO_HOLD_KEEP.
+set setup_paths {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                    -slack_max $::env(MAD_ECO_SETUP_MARGIN)] {
+  set buffers {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set name [get_full_name [$pin instance]]
+    if {[string match hold* [file tail $name]] && [string match BUF* [get_property [$pin instance] ref_name]]
+        && [get_property $pin direction] eq "output"} {
+      set buffers [linsert $buffers 0 $name]
+    }
+  }
+  lappend setup_paths [list [get_full_name [$path_end pin]] $buffers]
+}
+utl::info FLW 944 "ECO: [llength $setup_paths] endpoints within $::env(MAD_ECO_SETUP_MARGIN) ps of setup."
+
+set removed 0
+foreach setup_path $setup_paths {
+  lassign $setup_path endpoint buffers
+  foreach name $buffers {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set out_pin [get_pins -of_objects [get_cells $name] -filter direction==output]
+    set in_pin [get_pins -of_objects [get_cells $name] -filter direction==input]
+    set through [get_property $out_pin slack_min]
+    set delay_rise [expr {[get_property $out_pin arrival_min_rise] - [get_property $in_pin arrival_min_rise]}]
+    set delay_fall [expr {[get_property $out_pin arrival_min_fall] - [get_property $in_pin arrival_min_fall]}]
+    set delay [expr {max($delay_rise, $delay_fall)}]
+    if {$through - $delay < $::env(MAD_ECO_HOLD_KEEP)} continue
+
+    # remove_buffers with an empty list strips every buffer, the clock tree too
+    set cell [get_cells $name]
+    if {[llength $cell] != 1} {
+      error "ECO: $name is not one instance"
+    }
+    mad_eco_touch $inst
+    remove_buffers $cell
+    incr removed
+    utl::info FLW 945 [format "ECO: %s out (hold through it %.1f ps, delay %.1f ps) on the path to %s." \
+                         $name $through $delay $endpoint]
+  }
+}
+utl::info FLW 946 "ECO: $removed hold buffers taken out of setup paths."
+
+# PORT BUFFERS
+# The scan ports are stitched after the flow buffers the ports, so a chain
+# end can meet the port directly. Tied outputs keep their tie cell.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+  set logic 0
+  set tied 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match TIE* [$master getName]]} {
+      set tied 1
+    } elseif {![regexp {^(BUF|HB)} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic || $tied} continue
+  set port [$bterm getName]
+  foreach iterm [$net getITerms] {
+    mad_eco_touch [$iterm getInst]
+  }
+  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name eco_port_[regsub -all {[][]} $port _]
+  incr port_buffers
+  utl::info FLW 947 "ECO: buffer on port $port."
+}
+
+# REPAIR
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning -verbose
+repair_timing -setup -setup_margin 0 -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_gate_cloning -verbose
 mad_fence_buffers 0
 detailed_placement
 if {[catch {check_placement -verbose} violations] || ($violations ne "" && $violations != 0)} {
   error "the ECO legalisation left placement violations: $violations"
 }
 mad_check_clamps
+mad_eco_slack after
 
 # WIRES OF CHANGED NETS
-# Every net on a new, resized or moved cell loses its wires, so that the
-# detailed router connects it afresh
-set touched [dict create]
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  mad_eco_touch $inst
 }
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
+set wires 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
+    incr wires
   }
 }
-utl::info FLW 942 "ECO: $changed_cells cells new, resized or moved; [dict size $touched] nets to route again."
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+utl::info FLW 942 "ECO: $changed_cells cells new, resized or moved; $wires nets to route again."
+
+# GLOBAL ROUTE
+# In incremental mode the guides loaded with a routed database do not reach
+# the pins of a changed net (GRT-0703). Outside it the router takes only the
+# nets without wires, and the detailed router keeps the wires that are left.
+global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
 
 # ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
@@ -96,9 +170,5 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 mad_connect_supplies
 
-mad_eco_extract 5_4_eco_after
-mad_eco_slack "after"
-report_checks -path_delay max -group_path_count 5 -format end
-report_checks -path_delay min -group_path_count 5 -format end
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -49,7 +49,7 @@ MAD_SECTIONS_floorplan = FLOORPLAN
 MAD_SECTIONS_place = PLACEMENT
 MAD_SECTIONS_cts = CLOCK_TREE
 MAD_SECTIONS_route = ROUTING
-MAD_SECTIONS_eco = ROUTING
+MAD_SECTIONS_eco = ROUTING ECO
 MAD_SECTIONS_final = FINISH
 
 .PHONY: mad-force
@@ -76,7 +76,9 @@ $(MAD_RESULTS)/5_3_fillcell.odb: $(MAD_RESULTS)/4_cts.odb $(MAD_STAMPS)/route.sh
 
 # The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run
 # again on the same routed database. It is off by default: on the routed
-# database of the second full pass its repair stopped with RSZ-0074.
+# database of the second full pass its repair met setup and hold, but its
+# detailed route reported violations on untouched nets by the hundred
+# thousand and ran out of memory.
 $(MAD_RESULTS)/5_route.odb: $(MAD_RESULTS)/5_3_fillcell.odb $(MAD_STAMPS)/eco.sha
 ifeq ($(MAD_ECO),1)
 	$(call MAD_RUN,flow/eco.tcl)
