@@ -9,61 +9,64 @@ channel estimates leave on a 128-bit AXI4-Stream. The block is hardened flat in
 ASAP7 at 983.04 MHz, and the estimate-and-cancel side sits on the switched
 supply VDD_MSG.
 
-![Placed and routed layout, second full pass](runs/final_placement.png)
+![Placed and routed layout, third full pass](runs/final_placement.png)
 
 **Status: not signed off.** RTL frozen at 2e3afaf, with one change after
 freeze (ae6ed4a, the `m_axis_tlast` reset, from the four-state simulation).
-The second full pass (runs/full_pass_2.rst, flow scripts of 3495a7f) went from
-synthesis to GDS. Its sign-off run, with the configuration of ec02180 for
-structure and crossings, misses setup by 129.1 ps on one path, hold by up to
-10.5 ps, clock skew and slew at the port registers, the buffers on 9 scan
-ports and static IR drop on VDD and VSS; the IR grid model also misses. Each miss stands in signoff/pending. The
-figures below come from that pass unless the row says otherwise.
+The third full pass (run 4, runs/full_pass_3.rst) was one `make signoff` from
+a clean checkout of f97b113: every flow stage from synthesis to GDS, then the
+views, the project's scripts and `signoff run` on every group, mode and
+corner. It reproduced the second pass exactly, netlist and database, and
+misses setup by 129.1 ps on one path, hold by up to 10.5 ps, clock skew and
+slew in the engine, the buffers on 9 scan ports, static IR drop on VDD and
+VSS and one routing rule; the IR grid model also misses. Each miss stands in
+signoff/pending with its cause. The figures below come from that run unless
+the row says otherwise.
+
+Since f97b113 the flow has changed, and no full pass has run on it yet: the
+fence rule now takes in the VDD_MSG clock tree's leaf buffers (7b1a5aa), the
+ECO stage reaches a legal, repaired placement on the routed database but not
+a clean detailed route (fec73fd, off by default), and the power-down runs go
+side by side in `make signoff` (5f1abb1). runs/closure_study.rst records the
+trials behind these changes.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, SS | 0 ps | -129.1 ps in `func` and `msg_off` (10 endpoints); `scan_shift` met (not met) | second full pass, `signoff` slack | 3495a7f |
-| Hold, every mode and corner | 0 ps | -10.5 ps at FF in `scan_shift`, -4.9 ps at FF in `func` (not met) | second full pass, `signoff` slack | 3495a7f |
-| Port-register skew | 50.9 ps | 127.3 ps at SS (not met) | second full pass, `signoff` clocks | 3495a7f |
-| Clock slew | 60 ps | 130.3 ps at TT on 161 pins (not met) | second full pass, `signoff` clocks | 3495a7f |
-| `core_clk` and `reg_clk` balance | balanced | 415.2 and 417.0 ps mean arrival at SS after the tree | second full pass, CTS log | 3495a7f |
-| Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | ae6ed4a |
-| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL | 3495a7f |
-| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 2.67% and VSS 2.74% (not met), VDD_MSG 2.37% | second full pass, `signoff` ir | 3495a7f |
-| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.66%, VDD_MSG 3.29%, VSS 3.05% (not met) | `make grid-model` on the pass's placement | 3495a7f |
-| SLVT share | at most 32% of cells | 2.18% (1,909 of 87,392) | `make slvt-share` on the final database | 3495a7f |
-| Utilization | 53% | 52.9% of 43,447 um2 (cells and macros, fill left out) | `make floorplan-final` | 3495a7f |
-| Global-route overflow | 0 | 0, after both routes of the stage | second full pass | 3495a7f |
-| Routing rules | 0 violations | 1 (M4 spacing at the pin edge of `u_prof1`, not met) | second full pass, `signoff` routing | 3495a7f |
-| Gate-level bench, synthesized and final netlists | every run passes | 22 of 22 | second full pass, `signoff` gatesim | 3495a7f |
-| DRC and LVS | no error beyond a stock block's | DRC passes on 94 of the die's 468 windows (101,450 markers in 18 rules that stock blocks break too, not judged); LVS passes | second full pass, `signoff` drc and lvs | 3495a7f |
-| Equivalence and RTL match of the final netlist | proved | `signoff` equiv and rtl pass (40 of 31,971 compare points on 20,000 random cycles) | second full pass | 3495a7f |
-| Cells | the sign-off bar is 1.5 times the plan | 75,859 synthesized; `signoff` size passes | second full pass | ae6ed4a |
-| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | `make scan-sim` on the final netlist | 3495a7f |
-| Four-state reset | no control output unknown | passes | `make fourstate-sim` on the final netlist | 3495a7f |
-| Power-down | every always-on flop and output known, reports match | the control run passes (21,891 cycles); the run with VDD_MSG off had not finished when these figures were written | `make powerdown-sim` on the final netlist | 3495a7f |
-| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | 3495a7f |
-| Floorplan and scan rules on the routed database | all | 9 of 9 | `make floorplan-final` | 3495a7f |
-| Coverage, lines and branches | 90% | 99.4% and 98.1% | `signoff` coverage in CI | ae6ed4a |
-| Mutants, all and control | 85% and 70% | 96.7% and 80% (26 of 30 and 15 of 20 counting only real failures, see doc/verification.rst) | `signoff` mutants | ae6ed4a and the bench of ceb6a50 |
+| Setup, every mode, SS | 0 ps | -129.1 ps in `func` and `msg_off` (10 endpoints); `scan_shift` met (not met) | third full pass, `signoff` slack | f97b113 |
+| Hold, every mode and corner | 0 ps | -10.5 ps at FF in `scan_shift`, -4.9 ps at FF in `func` (not met) | third full pass, `signoff` slack | f97b113 |
+| Port-register skew | 50.9 ps | 127.3 ps at SS (not met) | third full pass, `signoff` clocks | f97b113 |
+| Clock slew | 60 ps | 130.3 ps at TT on 161 pins (not met) | third full pass, `signoff` clocks | f97b113 |
+| `core_clk` and `reg_clk` balance | balanced | 415.2 and 417.0 ps mean arrival at SS after the tree | third full pass, CTS log | f97b113 |
+| Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | f97b113 |
+| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL, in `make signoff` | f97b113 |
+| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 2.67% and VSS 2.74% (not met), VDD_MSG 2.37% | third full pass, `signoff` ir | f97b113 |
+| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.66%, VDD_MSG 3.29%, VSS 3.05% (not met) | `make grid-model` on the pass's placement | f97b113 |
+| SLVT share | at most 32% of cells | 2.18% (1,909 of 87,392) | `make slvt-share` on the final database | f97b113 |
+| Utilization | 53% | 52.9% of 43,447 um2 (cells and macros, fill left out) | `make floorplan-final` | f97b113 |
+| Global-route overflow | 0 | 0, after both routes of the stage | third full pass | f97b113 |
+| Routing rules | 0 violations | 1 (M4 spacing at the pin edge of `u_prof1`, not met) | third full pass, `signoff` routing | f97b113 |
+| Gate-level bench, synthesized and final netlists | every run passes | 22 of 22 | third full pass, `signoff` gatesim | f97b113 |
+| DRC and LVS | no error beyond a stock block's | DRC passes on 94 of the die's 468 windows (101,450 markers in 18 rules that stock blocks break too, not judged); LVS passes | third full pass, `signoff` drc and lvs | f97b113 |
+| Equivalence and RTL match of the final netlist | proved | `signoff` equiv and rtl pass (40 of 31,971 compare points on 20,000 random cycles) | third full pass | f97b113 |
+| Cells | the sign-off bar is 1.5 times the plan | 75,859 synthesized; `signoff` size passes | third full pass | f97b113 |
+| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | `make scan-sim` on the final netlist | f97b113 |
+| Four-state reset | no control output unknown | passes | `make fourstate-sim` on the final netlist | f97b113 |
+| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match, 0 of 7,529 always-on flops unknown); the control run passes (21,891 cycles) | `scripts/netsim.py powerdown` and `control` on the second pass's final netlist, which the third pass reproduced byte for byte | 7ae3943 |
+| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | f97b113 |
+| Floorplan and scan rules on the routed database | all | 9 of 9 | `make floorplan-final` | f97b113 |
+| Coverage, lines and branches | 90% | 99.4% and 98.1% | third full pass, `signoff` coverage | f97b113 |
+| Mutants, all and control | 85% and 70% | 96.7% and 80% (26 of 30 and 15 of 20 counting only real failures, see doc/verification.rst) | third full pass, `signoff` mutants | f97b113 |
 
-The `signoff` figures come from `make signoff-full` on the final database of
-the second full pass, in its checkout at 7ae3943, whose flow stages equal
-those of 3495a7f. Structure and crossings were run again with the sign-off
-configuration of ec02180, and the floorplan check with the script of the same
-commit, which leaves fill out of the utilization. The project's own scripts
-ran as the groups of `make signoff` on the same database. It was not one
-`make signoff` from a clean checkout: the global-route script changed before
-that stage started, and the ECO stage was tried in a copy variant.
-
-The run's verdict was SIGNOFF FAIL: structure and crossings failed there
-before the configuration listed the related clocks and the OKAY responses,
-and passed on their own run with it; slack, clocks, electrical, ir and
-routing fail and are pending. It wrote runs/signoff.csv (`make signoff-full
-SIGNOFF_ARGS=--record`). Power at the peak-workload window is 114.5 mW
-(fakeram power is an estimate).
+The `signoff` figures come from the `signoff run` inside that `make signoff`
+(build/signoff/full). Its verdict was SIGNOFF FAIL, on slack, clocks,
+electrical, ir and routing, which are pending; every other group passed.
+Power at the peak-workload window is 114.5 mW (fakeram power is an estimate).
+runs/signoff.csv still holds the figures of the second pass, which these
+equal. The power-down group of that `make signoff` ran its two simulations
+one after the other and had not finished at landing, so its row comes from
+the same simulations on the second pass's identical netlist.
 
 ## Documents
 
@@ -101,15 +104,22 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 Open items, each also in signoff/pending with its figure:
 
 * Setup misses by 129.1 ps on one path in the engine's scaler, which carries
-  seven hold buffers from the two-corner hold repair. Hold misses by up to
-  10.5 ps. No repair has run after detailed routing: the ECO stage
-  (flow/eco.tcl) stopped with RSZ-0074 on the routed database.
+  seven hold buffers that the repair after the tree added on placement
+  estimates; at the sign-off FF corner the path has 294.6 ps of hold slack.
+  Hold misses by up to 10.5 ps. The ECO stage (flow/eco.tcl) takes such
+  buffers out and repairs both setup and hold on the routed database, but its
+  detailed route does not converge, so no repair runs after routing.
 * Port-register skew (127.3 ps) and clock slew (130.3 ps at TT) miss in the
-  engine behind the VDD_MSG clock gate.
+  engine. 252 of the 313 VDD_MSG leaf buffers stood outside the fence, with
+  leaf nets up to 78 um long. The fence rule is mended (7b1a5aa) and a tree
+  trial put every leaf buffer inside, but no routed run has judged it.
 * Nine scan ports have no buffer, since the chains are stitched after the
-  flow buffers the ports.
+  flow buffers the ports. The ECO stage buffers them.
 * Static IR drop misses 2.4% on VDD (2.67%) and VSS (2.74%); the grid model
-  misses 3% on VDD_MSG and VSS at 1.25 times the budget.
+  misses 3% on VDD_MSG and VSS at 1.25 times the budget. The VDD hot spot is
+  the row of stranded clock buffers south of the fence; the VSS one is the
+  north-east corner, far from a VSS bump. A grid change that passes the model
+  is written up in runs/closure_study.rst and is not yet built.
 * One detailed-route spacing violation remains at the pin edge of `u_prof1`.
 * The outline comes from the placed area at freeze, not the routed area; the
   routed design fills 52.9% of it.
@@ -118,3 +128,5 @@ Open items, each also in signoff/pending with its figure:
   all-module figure at the bar when only real failures are counted.
 * Figures for the memories rest on fakeram views with a typical corner only,
   so their timing and power are estimates.
+* The power-down fault run names no net after "the first of them" in its
+  failure message.
