@@ -79,3 +79,43 @@ last full sign-off run, written by ``make signoff-full SIGNOFF_ARGS=--record``.
      - 1 after detailed routing
      - 52.9% of 43,447 um2 with the macros, fill left out
      - full_pass_2.rst
+   * - third full pass, one ``make signoff`` from a clean checkout (run 4)
+     - ae6ed4a (flow of f97b113)
+     - GDS and the groups of ``make signoff``; equal to run 3
+     - -129.1 at sign-off (10 endpoints)
+     - -0.239 at sign-off
+     - -10.5 ps at FF in ``scan_shift``, -4.9 ps at FF in ``func``
+     - 0
+     - 1 after detailed routing
+     - 52.9% of 43,447 um2 with the macros, fill left out
+     - full_pass_3.rst
+   * - ECO on run 3's routed database (``eco3``)
+     - ae6ed4a (flow of fec73fd)
+     - legal repaired placement; detailed route stopped (889,877 markers, out of memory)
+     - -129.1 before, +4.8 after repair (flow's view before routing)
+     - -0.251 before, 0 after repair
+     - -4.3 ps before, +15.0 ps after repair (flow's view)
+     -
+     - not reached
+     - 1,671 cells new, resized or moved
+     - closure_study.rst
+   * - tree with setup-only repair (``ctsh``)
+     - ae6ed4a (flow of f97b113 with that change)
+     - global-route hold repair, stopped
+     - +0.0 after the tree, -40.4 at the first global route
+     - not read
+     - -95.3 ps at the first global route; 849 buffers in 13 minutes, 4.4 ns TNS left
+     - 0
+     - not run
+     - 80,271 cells after the tree
+     - closure_study.rst
+   * - tree with the new fence rule (``ctsf``)
+     - ae6ed4a (flow of 7b1a5aa)
+     - clock tree and its repair; global route stopped for memory
+     - +0.08 after the tree
+     - 0
+     - +15.0 ps after the tree
+     -
+     - not run
+     - 85,850 cells after the tree
+     - closure_study.rst

@@ -109,10 +109,9 @@ The one setup miss of note, from ``u_scale.walk_part[1]`` to
   hold36412/Y (BUFx2_ASAP7_75t_R)         0.0820
   hold30421/Y (BUFx2_ASAP7_75t_R)         0.0532
 
-Two came from the repair after the tree and five from the repair at global
-route. Both sessions hold the slow and the fast corner at once, and the path
-starts and ends behind the VDD_MSG clock gate. We have not yet compared the
-hold slack of this path at the fast corner in the flow with the sign-off's.
+All seven are already in the database after the tree, so they come from the
+repair there, which times hold on placement estimates. At the sign-off FF
+corner the path has 294.6 ps of hold slack with them (closure_study.rst).
 The other nine setup endpoints miss by 28 ps or less.
 
 Sign-off
@@ -178,6 +177,7 @@ What it decided
 * Routes that follow a repair move the parasitics by tens of picoseconds, so
   the last misses are to be mended after detailed routing. The ECO stage
   that does it has not yet run through on a routed database.
-* The hold buffers on the worst path point at the two-corner hold repair.
+* The hold buffers on the worst path come from the hold repair after the
+  tree on placement estimates (closure_study.rst).
 * Clock skew at the port registers and the scan-port buffers need work in the
   tree and port stages before the next pass.
