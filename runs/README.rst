@@ -111,11 +111,11 @@ last full sign-off run, written by ``make signoff-full SIGNOFF_ARGS=--record``.
      - closure_study.rst
    * - tree with the new fence rule (``ctsf``)
      - ae6ed4a (flow of 7b1a5aa)
-     - clock tree and its repair; global route stopped for memory
-     - +0.08 after the tree
+     - global route with its repair
+     - +0.08 after the tree, -76.7 after the second global route
+     - -1.414 after the second global route
+     - +15.0 ps after the tree, +11.5 ps after the second global route
      - 0
-     - +15.0 ps after the tree
-     -
      - not run
      - 85,850 cells after the tree
      - closure_study.rst

@@ -91,8 +91,11 @@ global-route stage's guides back for every net that still existed (29 taken
 out by the ECO were left out) before the global route. The same markers
 appeared at the start of the first iteration, on the same nets at the same
 places (``scan_en_leaf_125_out`` on M3 at 25.13, 111.82 um), and the process
-was stopped at 14 GB when memory ran out beside the third full pass. The
-cause is open, and the stage stays off by default.
+was stopped at 14 GB when memory ran out beside the third full pass. A
+detailed route of the unchanged routed database, with fill removed in the
+same way, read 72 violations at 30% of its first iteration and no such
+markers, so they come from the ECO's edits. Which edit causes them is open,
+and the stage stays off by default.
 
 Clock buffers outside the fence
 -------------------------------
@@ -161,8 +164,31 @@ We built the tree again from run 3's placement with the new rule (variant
      - 85,850
 
 The worst skew pair with the new rule ends on the clock pin of the VDD_MSG
-clock gate, which sits at the root of that branch. Slew and port-register
-skew at sign-off need a routed run to judge.
+clock gate, which sits at the root of that branch. The global-route stage of
+the same trial then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage
+     - Run 3
+     - New fence rule
+   * - First route: setup and hold WNS (ps)
+     - -150.4 and -19.9
+     - -163.3 and +1.0
+   * - Repair: hold buffers
+     - 208
+     - 248
+   * - Second route: setup WNS (ps), TNS (ns), hold WNS (ps)
+     - -58.9, -0.256, -17.1
+     - -76.7, -1.414, +11.5
+   * - Overflow, usage
+     - 0, 16.7%
+     - 0, 16.3%
+
+Hold after the second route is met, where run 3 missed by 17.1 ps, but setup
+reads worse, with 1.4 ns of TNS. Slew and port-register skew at sign-off need
+a routed run to judge.
 
 Static IR drop
 --------------
