@@ -94,8 +94,11 @@ places (``scan_en_leaf_125_out`` on M3 at 25.13, 111.82 um), and the process
 was stopped at 14 GB when memory ran out beside the third full pass. A
 detailed route of the unchanged routed database, with fill removed in the
 same way, read 72 violations at 30% of its first iteration and no such
-markers, so they come from the ECO's edits. Which edit causes them is open,
-and the stage stays off by default.
+markers, so they come from the ECO's edits. One suspect, not checked: the
+ECO's global route reported 2.1% usage on every layer, as if the wires of the
+other 84,000 nets were not there, so the guides of the nets to route again
+may cross regions that are already full. The cause is open, and the stage
+stays off by default.
 
 Clock buffers outside the fence
 -------------------------------

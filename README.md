@@ -41,7 +41,7 @@ trials behind these changes.
 | `core_clk` and `reg_clk` balance | balanced | 415.2 and 417.0 ps mean arrival at SS after the tree | third full pass, CTS log | f97b113 |
 | Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | f97b113 |
 | Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL, in `make signoff` | f97b113 |
-| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 2.67% and VSS 2.74% (not met), VDD_MSG 2.37% | third full pass, `signoff` ir | f97b113 |
+| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 2.67% and VSS 2.74% (not met), VDD_MSG 2.36% | third full pass, `signoff` ir | f97b113 |
 | IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.66%, VDD_MSG 3.29%, VSS 3.05% (not met) | `make grid-model` on the pass's placement | f97b113 |
 | SLVT share | at most 32% of cells | 2.18% (1,909 of 87,392) | `make slvt-share` on the final database | f97b113 |
 | Utilization | 53% | 52.9% of 43,447 um2 (cells and macros, fill left out) | `make floorplan-final` | f97b113 |
@@ -57,16 +57,19 @@ trials behind these changes.
 | Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | f97b113 |
 | Floorplan and scan rules on the routed database | all | 9 of 9 | `make floorplan-final` | f97b113 |
 | Coverage, lines and branches | 90% | 99.4% and 98.1% | third full pass, `signoff` coverage | f97b113 |
-| Mutants, all and control | 85% and 70% | 96.7% and 80% (26 of 30 and 15 of 20 counting only real failures, see doc/verification.rst) | third full pass, `signoff` mutants | f97b113 |
+| Mutants, all and control | 85% and 70% | 96.7% and 75% (29 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst) | third full pass, `signoff` mutants | f97b113 |
 
 The `signoff` figures come from the `signoff run` inside that `make signoff`
-(build/signoff/full). Its verdict was SIGNOFF FAIL, on slack, clocks,
-electrical, ir and routing, which are pending; every other group passed.
+(build/signoff/full), which ended "SIGNOFF OPEN nuthatch_mad (not signed
+off): 24 passed; open: routing, ir, slack, clocks, electrical". Every open
+item is a pending row; frozen, antenna, rebuilt, levels and faults do not
+apply.
 Power at the peak-workload window is 114.5 mW (fakeram power is an estimate).
 runs/signoff.csv still holds the figures of the second pass, which these
-equal. The power-down group of that `make signoff` ran its two simulations
-one after the other and had not finished at landing, so its row comes from
-the same simulations on the second pass's identical netlist.
+equal. The power-down group of that `make signoff` runs its simulations one after
+the other: its control run passed (21,891 cycles), and the VDD_MSG-off and
+fault runs had not finished at landing, so the power-down row comes from the
+same simulations on the second pass's identical netlist.
 
 ## Documents
 
