@@ -109,10 +109,13 @@ SIGNOFF_GROUP_powerfault := powerdown-sim-fault
 SIGNOFF_GROUP_signoff := signoff-full
 SIGNOFF_GROUPS := views checks scan reset power powerfault signoff
 
+# Results repeat exactly only at a fixed thread count.
+SIGNOFF_FLOW_THREADS ?= 12
+
 signoff:
 	@mkdir -p $(SIGNOFF_STEP_DIR); rm -f $(SIGNOFF_STEP_DIR)/*.status
 	@echo "== flow-final $$(date +%T)"; \
-	if $(MAKE) --no-print-directory flow-final NUM_CORES=8; then echo pass > $(SIGNOFF_STEP_DIR)/flow-final.status; \
+	if $(MAKE) --no-print-directory flow-final NUM_CORES=$(SIGNOFF_FLOW_THREADS); then echo pass > $(SIGNOFF_STEP_DIR)/flow-final.status; \
 	else echo FAIL > $(SIGNOFF_STEP_DIR)/flow-final.status; fi
 	@$(MAKE) --no-print-directory -j $(words $(SIGNOFF_GROUPS)) $(addprefix signoff-group-,$(SIGNOFF_GROUPS)) || true
 	@pass=0; fail=0; \
