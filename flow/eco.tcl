@@ -43,82 +43,9 @@ proc mad_eco_touch {inst} {
 
 remove_fillers
 
-# HOLD BUFFERS ON SETUP PATHS
-# The repair after the tree times hold on placement estimates, which can
-# leave hold buffers on a path that then misses setup and needs none of them
-# for hold. A buffer goes when the hold slack through it, less its own delay,
-# keeps MAD_ECO_HOLD_KEEP.
-set setup_paths {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
-                    -slack_max $::env(MAD_ECO_SETUP_MARGIN)] {
-  set buffers {}
-  foreach pin [[$path_end path] pins] {
-    if {[$pin is_top_level_port]} continue
-    set name [get_full_name [$pin instance]]
-    if {[string match hold* [file tail $name]] && [string match BUF* [get_property [$pin instance] ref_name]]
-        && [get_property $pin direction] eq "output"} {
-      set buffers [linsert $buffers 0 $name]
-    }
-  }
-  lappend setup_paths [list [get_full_name [$path_end pin]] $buffers]
-}
-utl::info FLW 944 "ECO: [llength $setup_paths] endpoints within $::env(MAD_ECO_SETUP_MARGIN) ps of setup."
-
-set removed 0
-foreach setup_path $setup_paths {
-  lassign $setup_path endpoint buffers
-  foreach name $buffers {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    set out_pin [get_pins -of_objects [get_cells $name] -filter direction==output]
-    set in_pin [get_pins -of_objects [get_cells $name] -filter direction==input]
-    set through [get_property $out_pin slack_min]
-    set delay_rise [expr {[get_property $out_pin arrival_min_rise] - [get_property $in_pin arrival_min_rise]}]
-    set delay_fall [expr {[get_property $out_pin arrival_min_fall] - [get_property $in_pin arrival_min_fall]}]
-    set delay [expr {max($delay_rise, $delay_fall)}]
-    if {$through - $delay < $::env(MAD_ECO_HOLD_KEEP)} continue
-
-    # remove_buffers with an empty list strips every buffer, the clock tree too
-    set cell [get_cells $name]
-    if {[llength $cell] != 1} {
-      error "ECO: $name is not one instance"
-    }
-    mad_eco_touch $inst
-    remove_buffers $cell
-    incr removed
-    utl::info FLW 945 [format "ECO: %s out (hold through it %.1f ps, delay %.1f ps) on the path to %s." \
-                         $name $through $delay $endpoint]
-  }
-}
-utl::info FLW 946 "ECO: $removed hold buffers taken out of setup paths."
-
-# PORT BUFFERS
-# The scan ports are stitched after the flow buffers the ports, so a chain
-# end can meet the port directly. Tied outputs keep their tie cell.
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
-  set logic 0
-  set tied 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[string match TIE* [$master getName]]} {
-      set tied 1
-    } elseif {![regexp {^(BUF|HB)} [$master getName]]} {
-      set logic 1
-    }
-  }
-  if {!$logic || $tied} continue
-  set port [$bterm getName]
-  foreach iterm [$net getITerms] {
-    mad_eco_touch [$iterm getInst]
-  }
-  insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
-    -buffer_name eco_port_[regsub -all {[][]} $port _]
-  incr port_buffers
-  utl::info FLW 947 "ECO: buffer on port $port."
-}
+# HOLD BUFFERS AND PORT BUFFERS
+mad_trim_hold_buffers $::env(MAD_ECO_SETUP_MARGIN) $::env(MAD_ECO_HOLD_KEEP) mad_eco_touch
+mad_buffer_ports
 
 # REPAIR
 unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]

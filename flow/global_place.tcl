@@ -2,6 +2,7 @@ source $::env(MAD_FLOW)/checks.tcl
 
 # Chains are stitched on the global placement, before the buffers of repair
 source $::env(MAD_FLOW)/scan.tcl
+mad_buffer_ports
 
 mad_fence_buffers
 

@@ -9,6 +9,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# Hold buffers that the routed estimate shows to be in the way of setup go
+# first, so that the repair below sees the paths without them
+mad_trim_hold_buffers $::env(MAD_TRIM_SETUP_MARGIN) $::env(MAD_TRIM_HOLD_KEEP)
 repair_design_helper
 repair_timing_helper
 mad_fence_buffers 1

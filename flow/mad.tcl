@@ -515,3 +515,109 @@ proc mad_connect_supplies {} {
   }
   utl::info FLW 902 "Supplies: [dict get $counts VDD] power pins on VDD, [dict get $counts VDD_MSG] on VDD_MSG."
 }
+
+# PORT BUFFERS
+# The scan chains are stitched after the flow buffers the ports, so a chain
+# end can meet its port directly, and a chain can end on a flop output that
+# also drives logic. Each such port gets a buffer of its own next to its pin.
+# Tied outputs keep their tie cell, and the clock ports are left to the tree.
+proc mad_buffer_ports {} {
+  set block [mad_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    set port [$bterm getName]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" || $port in $clock_ports} continue
+    set others 0
+    set logic 0
+    set tied 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      incr others
+      if {[string match TIE* [$master getName]]} {
+        set tied 1
+      } elseif {![regexp {^(BUF|HB)} [$master getName]]} {
+        set logic 1
+      }
+    }
+    if {$tied} continue
+    set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+    if {$output ? ($others == 1 && !$logic) : !$logic} continue
+
+    set box [$bterm getBBox]
+    set location [list [mad_um [expr {([$box xMin] + [$box xMax]) / 2}]] [mad_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    set name port_buffer_[regsub -all {[][]} $port _]
+    if {$output} {
+      insert_buffer -load_pins [get_ports $port] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name \
+        -location $location
+    } else {
+      insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name $name -location $location
+    }
+    incr count
+    utl::info FLW 947 "Buffer on port $port."
+  }
+  return $count
+}
+
+# HOLD BUFFER TRIM
+# The hold repair after the tree works on placement estimates and can leave
+# hold buffers on a path that then misses setup. A buffer on a path within
+# setup_margin (ps) of setup goes when the hold slack through it, less its own
+# delay, keeps hold_keep (ps). The command touch, when given, is called with
+# each buffer's instance before it goes.
+proc mad_trim_hold_buffers {setup_margin hold_keep {touch ""}} {
+  set block [mad_block]
+  set setup_paths {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max $setup_margin] {
+    set buffers {}
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set name [get_full_name [$pin instance]]
+      if {[string match hold* [file tail $name]] && [string match BUF* [get_property [$pin instance] ref_name]]
+          && [get_property $pin direction] eq "output"} {
+        set buffers [linsert $buffers 0 $name]
+      }
+    }
+    lappend setup_paths [list [get_full_name [$path_end pin]] $buffers]
+  }
+  utl::info FLW 944 "Hold trim: [llength $setup_paths] endpoints within $setup_margin ps of setup."
+
+  set removed 0
+  foreach setup_path $setup_paths {
+    lassign $setup_path endpoint buffers
+    foreach name $buffers {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} continue
+      set out_pin [get_pins -of_objects [get_cells $name] -filter direction==output]
+      set in_pin [get_pins -of_objects [get_cells $name] -filter direction==input]
+      set through [get_property $out_pin slack_min]
+      set delay_rise [expr {[get_property $out_pin arrival_min_rise] - [get_property $in_pin arrival_min_rise]}]
+      set delay_fall [expr {[get_property $out_pin arrival_min_fall] - [get_property $in_pin arrival_min_fall]}]
+      set delay [expr {max($delay_rise, $delay_fall)}]
+      if {$through - $delay < $hold_keep} continue
+
+      # remove_buffers with an empty list strips every buffer, the clock tree too
+      set cell [get_cells $name]
+      if {[llength $cell] != 1} {
+        error "hold trim: $name is not one instance"
+      }
+      if {$touch ne ""} {
+        {*}$touch $inst
+      }
+      remove_buffers $cell
+      incr removed
+      utl::info FLW 945 [format "Hold trim: %s out (hold through it %.1f ps, delay %.1f ps) on the path to %s." \
+                           $name $through $delay $endpoint]
+    }
+  }
+  utl::info FLW 946 "Hold trim: $removed hold buffers taken out of setup paths."
+  return $removed
+}
