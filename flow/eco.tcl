@@ -31,20 +31,10 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-set touched [dict create]
-proc mad_eco_touch {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set ::touched [$net getName] 1
-    }
-  }
-}
-
 remove_fillers
 
 # HOLD BUFFERS AND PORT BUFFERS
-mad_trim_hold_buffers $::env(MAD_ECO_SETUP_MARGIN) $::env(MAD_ECO_HOLD_KEEP) mad_eco_touch
+mad_trim_hold_buffers $::env(MAD_ECO_SETUP_MARGIN) $::env(MAD_ECO_HOLD_KEEP)
 mad_buffer_ports
 
 # REPAIR
@@ -59,38 +49,41 @@ if {[catch {check_placement -verbose} violations] || ($violations ne "" && $viol
 mad_check_clamps
 mad_eco_slack after
 
-# WIRES OF CHANGED NETS
+# WIRES
+# A global route outside incremental mode sees none of the wires that stay,
+# so it led the changed nets through full gcells, and the detailed router
+# then met hundreds of thousands of violations. Every signal wire goes
+# instead, and both routers start again from the placement.
 set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
   incr changed_cells
-  mad_eco_touch $inst
 }
 set wires 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr wires
   }
 }
-utl::info FLW 942 "ECO: $changed_cells cells new, resized or moved; $wires nets to route again."
-
-# GLOBAL ROUTE
-# In incremental mode the guides loaded with a routed database do not reach
-# the pins of a changed net (GRT-0703). Outside it the router takes only the
-# nets without wires, and the detailed router keeps the wires that are left.
-global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS)
+utl::info FLW 942 "ECO: $changed_cells cells new, resized or moved; wires of $wires nets destroyed."
 
 # ROUTE
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-detailed_route {*}$route_args
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$route_args
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 {*}$route_args
 
 # FILL
 filler_placement $::env(FILL_CELLS)
