@@ -2,6 +2,9 @@ source $::env(MAD_FLOW)/checks.tcl
 
 # Chains are stitched on the global placement, before the buffers of repair
 source $::env(MAD_FLOW)/scan.tcl
+
+# insert_buffer stops with EST-0104 while the placer's own parasitics stand
+estimate_parasitics -placement
 mad_buffer_ports
 
 mad_fence_buffers
