@@ -96,14 +96,11 @@ export SKIP_GATE_CLONING = 1
 # ROUTING
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(MAD_FLOW)/global_route.tcl
-# Setup paths within this margin (ps) at the slow corner are searched for hold
-# buffers, which go where the fast corner keeps this much hold slack (ps)
-export MAD_TRIM_SETUP_MARGIN ?= 10
-export MAD_TRIM_HOLD_KEEP ?= 25
 export POST_FILLCELL_TCL = $(MAD_FLOW)/fill.tcl
 
 # ECO
-# The same search as in global routing, on the extracted parasitics
+# Setup paths within this margin (ps) at the slow corner are searched for hold
+# buffers, which go where the fast corner keeps this much hold slack (ps)
 export MAD_ECO_SETUP_MARGIN ?= 10
 export MAD_ECO_HOLD_KEEP ?= 25
 

@@ -9,9 +9,6 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Hold buffers that the routed estimate shows to be in the way of setup go
-# first, so that the repair below sees the paths without them
-mad_trim_hold_buffers $::env(MAD_TRIM_SETUP_MARGIN) $::env(MAD_TRIM_HOLD_KEEP)
 repair_design_helper
 repair_timing_helper
 mad_fence_buffers 1
@@ -29,9 +26,27 @@ global_route -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 
-mad_check_clamps
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# SECOND REPAIR
+# On the fourth full pass's tree the repair above ended at -25 ps on its own
+# estimate, and setup read -76.7 ps once the nets that it changed were routed
+# afresh. A second repair on the new routes, and a third route, take up the
+# difference.
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing_helper
+  mad_fence_buffers 1
+  global_route -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_second_repair.rpt \
+    {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
+
+mad_check_clamps
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -105,3 +105,53 @@ if {[dict get $bridges VDD] == 0} {
   error "no VDD track crosses the fence on M8, so the always-on strips have no feed"
 }
 utl::info FLW 940 "M8: [dict get $bridges VDD] VDD and [dict get $bridges VSS] VSS bridges across the fence."
+
+# ADDED PAIRS
+# pdngen drops a strap without a warning when it comes too close to one of
+# another add_pdn_stripe, so every strap of the pairs that pdn.tcl added must
+# be found in the database, centred where it was asked for.
+set centres [dict create]
+foreach name {VDD VDD_MSG VSS} {
+  foreach swire [[$block findNet $name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} continue
+      set layer [$sbox getTechLayer]
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set centre [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      } else {
+        set centre [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      }
+      dict set centres "$name [$layer getName] $centre" 1
+    }
+  }
+}
+
+set areas [dict create core_grid [mad_core_box] msg_grid [mad_fence_box]]
+set power_nets [dict create core_grid VDD msg_grid VDD_MSG]
+set found 0
+set missing {}
+foreach pair $::mad::added_pairs {
+  lassign $pair grid layer width spacing pitch offset count
+  lassign [dict get $areas $grid] x0 y0 x1 y1
+  if {[[[[ord::get_db] getTech] findLayer $layer] getDirection] eq "VERTICAL"} {
+    lassign [list $x0 $x1] low high
+  } else {
+    lassign [list $y0 $y1] low high
+  }
+  for {set k 0} {$count == 0 || $k < $count} {incr k} {
+    set ground [expr {$low + $offset + $k * $pitch}]
+    if {$ground - $width / 2 + 2 * $width + $spacing > $high} break
+    set power [expr {$ground + $width + $spacing}]
+    foreach {name at} [list VSS $ground [dict get $power_nets $grid] $power] {
+      if {[dict exists $centres "$name $layer [mad_dbu $at]"]} {
+        incr found
+      } else {
+        lappend missing "$name $layer at [format %.3f $at]"
+      }
+    }
+  }
+}
+if {[llength $missing] > 0} {
+  error "pdngen left out [llength $missing] added straps: [join [lrange $missing 0 3] {, }]"
+}
+utl::info FLW 948 "Added pairs: all $found straps in place."
