@@ -60,6 +60,9 @@ export MACRO_ROWS_HALO_X = $(MAD_HALO)
 export MACRO_ROWS_HALO_Y = $(MAD_HALO)
 export MACRO_PLACE_HALO = $(MAD_HALO) $(MAD_HALO)
 export PLACE_DENSITY ?= 0.68
+# Sign-off's extraction read 16% more slew than the estimates on the net of a
+# scan flop's QN (SDFHx1 is the only scan flop), so repair_design keeps a margin
+export SLEW_MARGIN ?= 20
 export MAX_ROUTING_LAYER = M7
 
 export PRE_FLOORPLAN_TCL = $(MAD_FLOW)/pre_floorplan.tcl
@@ -87,6 +90,7 @@ export SKIP_REPORT_METRICS ?= 1
 export PRE_CTS_TCL = $(MAD_FLOW)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG)
 export MAD_CLOCK_BALANCE_CELL = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG)
+export MAD_MSG_GATE_CELL = ICGx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MAD_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN ?= 15

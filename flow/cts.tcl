@@ -60,6 +60,30 @@ foreach entry $::mad::memory_clocks {
   utl::info FLW 931 "$inst_name/$pin_name on [$best getName]."
 }
 
+# VDD_MSG ROOT GATE
+# The clock-gate wrapper gives every gate an ICGx1. The one that switches the
+# whole VDD_MSG tree then put the fence's registers 68 ps behind the always-on
+# ones at sign-off, from its own delay and the slow edge that it hands to the
+# tree, so the port-register skew missed. A larger gate of the same function
+# brought them within 10 ps on the placement estimate.
+set group [mad_fence_group]
+set root_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] eq $group} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} continue
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getInst] getGroup] eq $group} {
+      lappend root_gates $inst
+      break
+    }
+  }
+}
+mad_expect_count "VDD_MSG root gates" $root_gates 1
+set root_gate [lindex $root_gates 0]
+replace_cell [get_cells [string map {\[ \\[ \] \\]} [$root_gate getName]]] $::env(MAD_MSG_GATE_CELL)
+utl::info FLW 936 "VDD_MSG root gate [$root_gate getName] is now $::env(MAD_MSG_GATE_CELL)."
+
 # BUFFERS INTO THE FENCE
 mad_fence_buffers 1
 
