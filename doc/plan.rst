@@ -343,8 +343,14 @@ Modes
 
 Clock gating uses the kit's ICG behind ``clock_gate``, with its test enable on
 ``scan_en``. The VDD_MSG branch has its own root gate on the VDD side at the
-fence edge, and the correlator lanes have theirs. Scan is full, with 16 chains,
-none crossing a power domain or a clock domain. Scan outputs of VDD_MSG chains
+fence edge, and the correlator lanes have theirs. The wrapper gives every gate
+an ICGx1. The flow sizes the VDD_MSG root gate to ICGx4 once the tree is
+built, because that gate drives the whole branch of 2,677 registers: with
+ICGx1 they were clocked 68 ps after the always-on registers at sign-off, and
+the registers on port paths missed their 5% window around the mean. Scan is full, with 16 chains,
+none crossing a power domain or a clock domain. The chains are stitched after
+global placement, after the flow has buffered its ports, so every scan port
+then gets a buffer of its own at its pin. Scan outputs of VDD_MSG chains
 pass clamps driven from the ``pwr_iso_en`` pin itself, because the isolation
 register is a scan flop and holds random data while shifting.
 
@@ -578,8 +584,34 @@ The derivation, first on the placement of the earlier 246 x 164 um core:
      - 2.92
      - 2.77
 
-On the current floorplan the grid misses the bar on VDD_MSG and VSS: 2.63%
-and 2.44% at the peak budget, against 2.4%. The fence is wider, and its west
+Added pairs
+~~~~~~~~~~~
+
+The sign-off drop of the third and fourth passes peaked where the mesh above
+was thinnest: in the always-on strip south of the fence, which no VDD bump
+covers, and over the north-east corner of the fence, 77 to 87 um from the
+nearest VSS bumps. pdn.tcl therefore adds strap pairs there, each placed by
+query from the core, the fence, the M7 bands and the memories:
+
+* M6 pairs of 0.544 um, midway between the grid's own, over the south strip
+  (three today) and over the north third of the fence (nine).
+* M7 pairs of 0.416 um, one in each gap between the wide pairs, in the two
+  free spans of each band period east of the fence's middle (five each).
+  pdngen drops a strap without a message when it comes within about 0.1 um
+  of one from another ``add_pdn_stripe``, and 0.544 um straps would have
+  left 0.09 um there.
+* M5 pairs, midway between the grid's own, over each column of VDD_MSG
+  memories (twelve).
+
+pdn_post.tcl looks up every added strap in the database and stops the flow
+when one is missing. The model reads the grid script as the flow resolves it
+on the placement (scripts/resolve_pdn.tcl). On the fourth pass's placement the
+added pairs take the worst drop at 1.25 times the budget from 2.66%, 3.29% and
+3.05% to 2.53%, 2.69% and 2.81% on VDD, VDD_MSG and VSS. They take 174 more
+M7 tracks in the fence's eastern spans (48% to 76% of them).
+
+On the current floorplan without the added pairs the grid misses the bar on
+VDD_MSG and VSS: 2.63% and 2.44% at the peak budget, against 2.4%. The fence is wider, and its west
 memories lie further from the VDD_MSG bumps. Larger bump pads would close it,
 as would memories nearer the bump columns. The other checkerboard phase gives
 VDD_MSG and VSS 2.64% at 1.25 times the load but VDD 3.54%, with one VDD bump

@@ -119,3 +119,23 @@ last full sign-off run, written by ``make signoff-full SIGNOFF_ARGS=--record``.
      - not run
      - 85,850 cells after the tree
      - closure_study.rst
+   * - fourth full pass, one ``make signoff`` from a clean checkout (run 5)
+     - ae6ed4a (flow of 71e82b5)
+     - GDS and the groups of ``make signoff``, all of them run
+     - -76.2 at sign-off (82 endpoints); -76.7 at global route
+     - -2.661 at sign-off; -1.414 at global route
+     - -26.8 ps at TT in ``func``, from ``scan_in`` ports
+     - 0
+     - 1 after detailed routing
+     - 52.6% of 43,447 um2 with the macros, fill left out
+     - full_pass_4.rst
+   * - scan port buffers to global route (run 6)
+     - ae6ed4a (flow of feba30c)
+     - global route with its repair
+     - +0.09 after the tree, -23.0 after the second global route
+     - -0.137 after the second global route
+     - +15.0 ps after the tree, +14.6 ps after the second global route
+     - 0
+     - not run
+     - 85,993 cells after the tree
+     - full_pass_4.rst
