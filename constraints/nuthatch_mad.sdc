@@ -93,13 +93,22 @@ if {$mad_mode eq "scan_shift"} {
   # fifth of the period.
   set_input_delay {*}$outside -max [expr {$core_period / 5}] [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
-  set_input_delay {*}$outside -max [expr {$core_period / 2}] [get_ports {scan_in[*]}]
-  set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-  # scan_out[15:12] pass clamps driven straight from pwr_iso_en, whose own
-  # budget is 510 ps, so the tester's logic next to the pins gets a fifth of
-  # the period on these outputs.
-  set_output_delay {*}$outside -max [expr {$core_period / 5}] [get_ports {scan_out[*]}]
-  set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+  # Chain 11 is the one chain on reg_clk (flow/scan.tcl stops if the flop
+  # counts give that clock another port), so its two ports count from reg_clk
+  # below. scan_out[15:12] pass clamps driven straight from pwr_iso_en, whose
+  # own budget is 510 ps, so the tester's logic next to the pins gets a fifth
+  # of the period on these outputs.
+  set core_scan_in {}
+  set core_scan_out {}
+  for {set chain 0} {$chain < 16} {incr chain} {
+    if {$chain == 11} continue
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  }
+  set_input_delay {*}$outside -max [expr {$core_period / 2}] [get_ports $core_scan_in]
+  set_input_delay {*}$outside -min 0 [get_ports $core_scan_in]
+  set_output_delay {*}$outside -max [expr {$core_period / 5}] [get_ports $core_scan_out]
+  set_output_delay {*}$outside -min 0 [get_ports $core_scan_out]
 
   # Register port
   set outside [at_mean_arrival reg_clk]
@@ -113,4 +122,8 @@ if {$mad_mode eq "scan_shift"} {
   set_output_delay {*}$outside -min 0 $register_outputs
   set_input_delay {*}$outside -max [expr {$reg_period / 2}] [get_ports reg_rst_n]
   set_input_delay {*}$outside -min 0 [get_ports reg_rst_n]
+  set_input_delay {*}$outside -max [expr {$core_period / 2}] [get_ports {scan_in[11]}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_in[11]}]
+  set_output_delay {*}$outside -max [expr {$core_period / 5}] [get_ports {scan_out[11]}]
+  set_output_delay {*}$outside -min 0 [get_ports {scan_out[11]}]
 }

@@ -229,6 +229,10 @@ if {$core_count == 0 || $reg_count == 0 || [llength [dict get $groups msg]] == 0
 }
 set core_chains [expr {round(12.0 * $core_count / ($core_count + $reg_count))}]
 set core_chains [expr {min(11, max(1, $core_chains))}]
+# The SDC times the ports of chain 11 alone on reg_clk
+if {$core_chains != 11} {
+  error "the flop counts give reg_clk [expr {12 - $core_chains}] chains; the SDC expects one, on port 11"
+}
 set aon_ports {0 1 2 3 4 5 6 7 8 9 10 11}
 set chain_ports [dict create \
   core_clk [lrange $aon_ports 0 [expr {$core_chains - 1}]] \
