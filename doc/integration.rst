@@ -34,13 +34,17 @@ the specification are in doc/plan.rst ("Ports"). The block sets the rest:
    * - ``scan_en``
      - ``core_clk``
      - input 20%, since it fans out to every scan flop and clock gate
-   * - ``scan_in``
+   * - ``scan_in``, except ``scan_in[11]``
      - ``core_clk``
-     - input 50%
-   * - ``scan_out``
+     - input 50% of the ``core_clk`` period
+   * - ``scan_out``, except ``scan_out[11]``
      - ``core_clk``
-     - output 20%, since ``scan_out[15:12]`` pass clamps driven straight from
-       ``pwr_iso_en``, which has 510 ps of its own
+     - output 20% of the ``core_clk`` period, since ``scan_out[15:12]`` pass
+       clamps driven straight from ``pwr_iso_en``, which has 510 ps of its own
+   * - ``scan_in[11]``, ``scan_out[11]``
+     - ``reg_clk``
+     - the same times as the other scan ports, since chain 11 is the one chain
+       of ``reg_clk`` registers
    * - ``irq``
      - ``reg_clk``
      - output 1.1 ns, as the register port

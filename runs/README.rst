@@ -139,3 +139,33 @@ last full sign-off run, written by ``make signoff-full SIGNOFF_ARGS=--record``.
      - not run
      - 85,993 cells after the tree
      - full_pass_4.rst
+   * - all changes of the fourth pass's trials (run 7)
+     - ae6ed4a (flow of dccb99c)
+     - stopped in placement, to take the root-gate change as well
+     -
+     -
+     -
+     -
+     -
+     -
+     - full_pass_4.rst
+   * - fifth full pass, one ``make signoff`` from a clean checkout (run 8)
+     - ae6ed4a (flow of 4f45945)
+     - GDS and the groups of ``make signoff``, all of them run
+     - -54.7 at sign-off (38 endpoints); -26.8 after the second global-route repair
+     - -0.942 at sign-off; -1.398 at global route
+     - -23.2 ps at SS, from ``scan_in[11]``
+     - 0
+     - 1 after detailed routing
+     - 52.7% of 43,447 um2 with the macros, fill left out
+     - full_pass_5.rst
+   * - ECO on run 8's routed database
+     - ae6ed4a (flow of 4f45945)
+     - crashed in its first setup move (signal 11)
+     - -54.7 before (flow's extraction)
+     - -0.942 before
+     - -23.0 ps before
+     -
+     - not reached
+     - no change made
+     - full_pass_5.rst

@@ -9,67 +9,65 @@ channel estimates leave on a 128-bit AXI4-Stream. The block is hardened flat in
 ASAP7 at 983.04 MHz, and the estimate-and-cancel side sits on the switched
 supply VDD_MSG.
 
-![Placed and routed layout, third full pass](runs/final_placement.png)
+![Placed and routed layout, fifth full pass](runs/final_placement.png)
 
 **Status: not signed off.** RTL frozen at 2e3afaf, with one change after
 freeze (ae6ed4a, the `m_axis_tlast` reset, from the four-state simulation).
-The third full pass (run 4, runs/full_pass_3.rst) was one `make signoff` from
-a clean checkout of f97b113: every flow stage from synthesis to GDS, then the
-views, the project's scripts and `signoff run` on every group, mode and
-corner. It reproduced the second pass exactly, netlist and database, and
-misses setup by 129.1 ps on one path, hold by up to 10.5 ps, clock skew and
-slew in the engine, the buffers on 9 scan ports, static IR drop on VDD and
-VSS and one routing rule; the IR grid model also misses. Each miss stands in
-signoff/pending with its cause. The figures below come from that run unless
-the row says otherwise.
+The fifth full pass (run 8, runs/full_pass_5.rst) was one `make signoff` from
+a clean checkout of 4f45945: every flow stage from synthesis to GDS, then the
+views, the project's scripts with their faults and `signoff run` on every
+group, mode and corner. Every step ran; 18 passed, and `signoff run` did not.
+It misses setup by 54.7 ps on the engine's lane accumulators, hold by 23.2 ps
+on the scan input of the `reg_clk` chain, clock slew by 10.9 ps on six
+always-on registers, and one M4 spacing rule where two memories abut. Each
+miss stands in signoff/pending with its cause. Port buffers, port-register
+skew, data slew, static IR drop and the grid model, which the earlier passes
+missed, now pass. The figures below come from that run unless the row says
+otherwise.
 
-Since f97b113 the flow has changed, and no full pass has run on it yet: the
-fence rule now takes in the VDD_MSG clock tree's leaf buffers (7b1a5aa), the
-ECO stage reaches a legal, repaired placement on the routed database but not
-a clean detailed route (fec73fd, off by default), and the power-down runs go
-side by side in `make signoff` (5f1abb1). runs/closure_study.rst records the
-trials behind these changes.
+Since 4f45945 one change has landed that no pass has built: the ports of the
+`reg_clk` scan chain now count from `reg_clk` in the SDC (1dfd56e). On the
+fifth pass's layout, `signoff run --only slack,sdc,constrained,exceptions`
+with it leaves hold at -3.4 ps (TT) and -5.3 ps (FF) in `func` and `msg_off`,
+on a `core_clk` to `reg_clk` path, and -22.4 ps in `scan_shift`, still from
+`scan_in[11]`.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, SS | 0 ps | -129.1 ps in `func` and `msg_off` (10 endpoints); `scan_shift` met (not met) | third full pass, `signoff` slack | f97b113 |
-| Hold, every mode and corner | 0 ps | -10.5 ps at FF in `scan_shift`, -4.9 ps at FF in `func` (not met) | third full pass, `signoff` slack | f97b113 |
-| Port-register skew | 50.9 ps | 127.3 ps at SS (not met) | third full pass, `signoff` clocks | f97b113 |
-| Clock slew | 60 ps | 130.3 ps at TT on 161 pins (not met) | third full pass, `signoff` clocks | f97b113 |
-| `core_clk` and `reg_clk` balance | balanced | 415.2 and 417.0 ps mean arrival at SS after the tree | third full pass, CTS log | f97b113 |
-| Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | f97b113 |
-| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL, in `make signoff` | f97b113 |
-| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 2.67% and VSS 2.74% (not met), VDD_MSG 2.36% | third full pass, `signoff` ir | f97b113 |
-| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.66%, VDD_MSG 3.29%, VSS 3.05% (not met) | `make grid-model` on the pass's placement | f97b113 |
-| SLVT share | at most 32% of cells | 2.18% (1,909 of 87,392) | `make slvt-share` on the final database | f97b113 |
-| Utilization | 53% | 52.9% of 43,447 um2 (cells and macros, fill left out) | `make floorplan-final` | f97b113 |
-| Global-route overflow | 0 | 0, after both routes of the stage | third full pass | f97b113 |
-| Routing rules | 0 violations | 1 (M4 spacing at the pin edge of `u_prof1`, not met) | third full pass, `signoff` routing | f97b113 |
-| Gate-level bench, synthesized and final netlists | every run passes | 22 of 22 | third full pass, `signoff` gatesim | f97b113 |
-| DRC and LVS | no error beyond a stock block's | DRC passes on 94 of the die's 468 windows (101,450 markers in 18 rules that stock blocks break too, not judged); LVS passes | third full pass, `signoff` drc and lvs | f97b113 |
-| Equivalence and RTL match of the final netlist | proved | `signoff` equiv and rtl pass (40 of 31,971 compare points on 20,000 random cycles) | third full pass | f97b113 |
-| Cells | the sign-off bar is 1.5 times the plan | 75,859 synthesized; `signoff` size passes | third full pass | f97b113 |
-| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | `make scan-sim` on the final netlist | f97b113 |
-| Four-state reset | no control output unknown | passes | `make fourstate-sim` on the final netlist | f97b113 |
-| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match, 0 of 7,529 always-on flops unknown); the control run passes (21,891 cycles) | `scripts/netsim.py powerdown` and `control` on the second pass's final netlist, which the third pass reproduced byte for byte | 7ae3943 |
-| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | f97b113 |
-| Floorplan and scan rules on the routed database | all | 9 of 9 | `make floorplan-final` | f97b113 |
-| Coverage, lines and branches | 90% | 99.4% and 98.1% | third full pass, `signoff` coverage | f97b113 |
-| Mutants, all and control | 85% and 70% | 96.7% and 75% (29 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst) | third full pass, `signoff` mutants | f97b113 |
+| Setup, every mode, SS | 0 ps | -54.7 ps in `func` and `msg_off` (38 endpoints, -0.942 ns); `scan_shift` met (not met) | fifth full pass, `signoff` slack | 4f45945 |
+| Hold, every mode and corner | 0 ps | -23.2 ps at SS, -20.9 at TT, -19.2 at FF, from `scan_in[11]` in every mode (not met) | fifth full pass, `signoff` slack | 4f45945 |
+| Port-register skew | 50.9 ps | met | fifth full pass, `signoff` clocks | 4f45945 |
+| Clock slew | 60 ps | 70.9 ps at TT on 6 pins (not met) | fifth full pass, `signoff` clocks | 4f45945 |
+| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met | fifth full pass, `signoff` electrical | 4f45945 |
+| `core_clk` and `reg_clk` balance | balanced | 404.8 and 392.7 ps mean arrival at SS after the tree | fifth full pass, CTS log | 4f45945 |
+| Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | 4f45945 |
+| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL, in `make signoff` | 4f45945 |
+| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | met on VDD, VDD_MSG and VSS | fifth full pass, `signoff` ir | 4f45945 |
+| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.53%, VDD_MSG 2.69%, VSS 2.81% | `make grid-model` on the pass's placement | 4f45945 |
+| SLVT share | at most 32% of cells | 2.04% (1,765 of 86,407) | `make slvt-share` on the final database | 4f45945 |
+| Utilization | 53% | 52.7% of 43,447 um2 (cells and macros, fill left out) | `make floorplan-final` | 4f45945 |
+| Global-route overflow | 0 | 0, after all three routes of the stage | fifth full pass | 4f45945 |
+| Routing rules | 0 violations | 1 (M4 spacing where `u_prof0` stands on `u_prof1`, not met) | fifth full pass, `signoff` routing | 4f45945 |
+| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | fifth full pass | 4f45945 |
+| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | fifth full pass | 4f45945 |
+| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | `make scan-sim` on the final netlist | 4f45945 |
+| Four-state reset | no control output unknown | passes | `make fourstate-sim` on the final netlist | 4f45945 |
+| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match, 0 of 7,529 always-on flops unknown); the control run passes (21,891 cycles, 17 of 17 beats) | `make powerdown-sim` on the final netlist | 4f45945 |
+| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | 4f45945 |
+| Floorplan and scan rules on the routed database | all | 9 of 9 | `make floorplan-final` | 4f45945 |
+| Coverage, lines and branches | 90% | RECORD_COVERAGE | fifth full pass, `signoff` coverage | 4f45945 |
+| Mutants, all and control | 85% and 70% | RECORD_MUTANTS | fifth full pass, `signoff` mutants | 4f45945 |
 
 The `signoff` figures come from the `signoff run` inside that `make signoff`
-(build/signoff/full), which ended "SIGNOFF OPEN nuthatch_mad (not signed
-off): 24 passed; open: routing, ir, slack, clocks, electrical". Every open
-item is a pending row; frozen, antenna, rebuilt, levels and faults do not
-apply.
-Power at the peak-workload window is 114.5 mW (fakeram power is an estimate).
-runs/signoff.csv still holds the figures of the second pass, which these
-equal. The power-down group of that `make signoff` runs its simulations one after
-the other: its control run passed (21,891 cycles), and the VDD_MSG-off and
-fault runs had not finished at landing, so the power-down row comes from the
-same simulations on the second pass's identical netlist.
+(build/signoff/full). It ended "SIGNOFF FAIL ... failed: ir, clocks,
+electrical, record", because the checkout still carried the fourth pass's
+pending list, three of whose rows no longer matched a miss, and a record of
+the second pass's figures. With the pending list and record of this pass,
+`make signoff-full SIGNOFF_ARGS=--record` on the same build folder ended
+"RECORD_VERDICT". Power at the peak-workload window is RECORD_POWER mW
+(fakeram power is an estimate). runs/signoff.csv holds this pass's figures.
 
 ## Documents
 
@@ -100,35 +98,31 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 | `make flow-place` | Synthesis, floorplan and placement |
 | `make flow-report` | Placed timing, congestion, utilization and the layout picture |
 | `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps (`MAD_ECO=1` adds the ECO stage) |
-| `make signoff` | The flow to GDS, then the views, the project's scripts with their faults and `signoff run` in seven parallel groups. Ends with `signoff: N passed, N failed` |
+| `make signoff` | The flow to GDS on 12 threads (`SIGNOFF_FLOW_THREADS`; results repeat only at a fixed count), then the views, the project's scripts with their faults and `signoff run` in seven parallel groups. Ends with `signoff: N passed, N failed`. About two hours on a 15-core machine |
 
 ## Open
 
 Open items, each also in signoff/pending with its figure:
 
-* Setup misses by 129.1 ps on one path in the engine's scaler, which carries
-  seven hold buffers that the repair after the tree added on placement
-  estimates; at the sign-off FF corner the path has 294.6 ps of hold slack.
-  Hold misses by up to 10.5 ps. The ECO stage (flow/eco.tcl) takes such
-  buffers out and repairs both setup and hold on the routed database, but its
-  detailed route does not converge, so no repair runs after routing.
-* Port-register skew (127.3 ps) and clock slew (130.3 ps at TT) miss in the
-  engine. 252 of the 313 VDD_MSG leaf buffers stood outside the fence, with
-  leaf nets up to 78 um long. The fence rule is mended (7b1a5aa) and a tree
-  trial put every leaf buffer inside, but no routed run has judged it.
-* Nine scan ports have no buffer, since the chains are stitched after the
-  flow buffers the ports. The ECO stage buffers them.
-* Static IR drop misses 2.4% on VDD (2.67%) and VSS (2.74%); the grid model
-  misses 3% on VDD_MSG and VSS at 1.25 times the budget. The VDD hot spot is
-  the row of stranded clock buffers south of the fence; the VSS one is the
-  north-east corner, far from a VSS bump. A grid change that passes the model
-  is written up in runs/closure_study.rst and is not yet built.
-* One detailed-route spacing violation remains at the pin edge of `u_prof1`.
+* Setup misses by 54.7 ps on the lane accumulators of the estimate-and-cancel
+  engine. Two repairs at global route left -26.8 ps there, and the routed
+  result read worse. The ECO stage (flow/eco.tcl, off by default) is meant to
+  repair on the routed database, but its `repair_timing` crashed (signal 11)
+  in its first move on this pass's database.
+* Hold misses by 23.2 ps from `scan_in[11]`, whose chain is clocked by
+  `reg_clk` while its port counted from `core_clk`. The SDC is mended for the
+  functional modes (1dfd56e) and awaits a pass. In `scan_shift` one clock
+  drives both trees, so the port still counts from their common mean, 45 ps
+  ahead of the `reg_clk` chain; that needs hold delay on the port's path in
+  the layout, which the flow, timing `func` alone, does not add.
+* Clock slew reads 70.9 ps at TT, against 60 ps, on six always-on registers
+  in `u_ingress`.
+* One M4 spacing violation remains where `u_prof0` stands directly on
+  `u_prof1`; a gap between stacked memories would remove it and is not made.
 * The outline comes from the placed area at freeze, not the routed area; the
-  routed design fills 52.9% of it.
+  routed design fills 52.7% of it.
 * Four control mutants survive as equivalent at the ports, by reading, not by
-  proof; the sign-off counts hung mutant runs as caught, which leaves the
-  all-module figure at the bar when only real failures are counted.
+  proof; the sign-off counts hung mutant runs as caught.
 * Figures for the memories rest on fakeram views with a typical corner only,
   so their timing and power are estimates.
 * The power-down fault run names no net after "the first of them" in its
