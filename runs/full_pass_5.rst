@@ -61,8 +61,13 @@ no longer matched a miss (``nothing fails under the pending row ...:
 remove the row``): port buffers, port-register skew and IR drop now pass. The
 record still held the second pass's figures. We wrote the pending list of
 this pass and ran ``make signoff-full SIGNOFF_ARGS=--record`` again on the
-same build folder, which renewed runs/signoff.csv; its verdict is in the
-README.
+same build folder, which renewed runs/signoff.csv and ended::
+
+  SIGNOFF OPEN nuthatch_mad (not signed off): 25 passed; open: routing, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal those of the first run. Mutants read 90.0% on all modules
+(27 of 30) and 75% on control (15 of 20), coverage 99.4% of lines and 98.1%
+of branches, and power at the peak-workload window 113.7 mW.
 
 .. list-table::
    :header-rows: 1
@@ -81,7 +86,7 @@ README.
      - -23.2 ps (SS), ``scan_in[11]`` to ``u_regs.cfg_roots[26]`` (SI)
    * - Port-register skew at SS
      - 68.7 ps, 1,057 over
-     - met (limit 50.9 ps)
+     - 37.6 ps (limit 50.9 ps)
    * - Clock slew at TT
      - 68.5 ps on 6 pins
      - 70.9 ps on 6 pins (limit 60 ps)
@@ -93,7 +98,7 @@ README.
      - 0
    * - IR drop, VDD, VDD_MSG and VSS
      - 2.23%, 2.69%, 2.72%
-     - all within 2.4%
+     - worst 2.20%, all three within 2.4%
    * - Grid model at 1.25 times the budget
      - 2.66%, 3.29%, 3.05% (fail)
      - 2.53%, 2.69%, 2.81% (pass)
@@ -139,8 +144,8 @@ What it decided
   ``u_regs.event_sample[2]``, a ``core_clk`` to ``reg_clk`` path, and
   ``scan_shift`` still misses by 22.4 ps from ``scan_in[11]``. In shift one
   clock drives both trees, so the port counts from their common mean, which
-  the ``reg_clk`` chain trails; the flow times ``func`` alone and so adds no
-  hold delay for it.
+  the ``reg_clk`` chain trails by 60 ps at SS (0.358 against 0.418 ns).
+  The flow times ``func`` alone and so adds no hold delay for it.
 * Setup misses on the lane accumulators of the engine, whatever the pass
   (run 5 from the residual read data, run 8 from ``y_pick``). The ECO stage,
   meant to repair them on the routed database, read -54.7 ps and -23.0 ps of
@@ -151,7 +156,8 @@ What it decided
     0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -54.741 |     -783.7 |     -941.5 |     38 | u_msg/u_engine.u_lane1.acc_im\[1\]\[17\]$_DFFE_PP_/D
     Signal 11 received
 
-  It stays off.
+  Run again with ``-skip_buffer_removal``, it crashed the same way before its
+  first move. It stays off, and the crash is not traced.
 * The M4 spacing violation is where ``u_prof0`` stands directly on
   ``u_prof1``: the two memories abut, and the lowest pin on ``u_prof0``'s
   west edge lies at its bottom corner. A gap between stacked memories in

@@ -38,13 +38,13 @@ on a `core_clk` to `reg_clk` path, and -22.4 ps in `scan_shift`, still from
 |---|---|---|---|---|
 | Setup, every mode, SS | 0 ps | -54.7 ps in `func` and `msg_off` (38 endpoints, -0.942 ns); `scan_shift` met (not met) | fifth full pass, `signoff` slack | 4f45945 |
 | Hold, every mode and corner | 0 ps | -23.2 ps at SS, -20.9 at TT, -19.2 at FF, from `scan_in[11]` in every mode (not met) | fifth full pass, `signoff` slack | 4f45945 |
-| Port-register skew | 50.9 ps | met | fifth full pass, `signoff` clocks | 4f45945 |
+| Port-register skew | 50.9 ps | 37.6 ps at SS | fifth full pass, `signoff` clocks | 4f45945 |
 | Clock slew | 60 ps | 70.9 ps at TT on 6 pins (not met) | fifth full pass, `signoff` clocks | 4f45945 |
 | Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met | fifth full pass, `signoff` electrical | 4f45945 |
 | `core_clk` and `reg_clk` balance | balanced | 404.8 and 392.7 ps mean arrival at SS after the tree | fifth full pass, CTS log | 4f45945 |
 | Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | 4f45945 |
 | Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL, in `make signoff` | 4f45945 |
-| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | met on VDD, VDD_MSG and VSS | fifth full pass, `signoff` ir | 4f45945 |
+| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | worst 2.20%, every net within the limit (VDD, VDD_MSG and VSS) | fifth full pass, `signoff` ir | 4f45945 |
 | IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.53%, VDD_MSG 2.69%, VSS 2.81% | `make grid-model` on the pass's placement | 4f45945 |
 | SLVT share | at most 32% of cells | 2.04% (1,765 of 86,407) | `make slvt-share` on the final database | 4f45945 |
 | Utilization | 53% | 52.7% of 43,447 um2 (cells and macros, fill left out) | `make floorplan-final` | 4f45945 |
@@ -57,8 +57,8 @@ on a `core_clk` to `reg_clk` path, and -22.4 ps in `scan_shift`, still from
 | Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match, 0 of 7,529 always-on flops unknown); the control run passes (21,891 cycles, 17 of 17 beats) | `make powerdown-sim` on the final netlist | 4f45945 |
 | Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | 4f45945 |
 | Floorplan and scan rules on the routed database | all | 9 of 9 | `make floorplan-final` | 4f45945 |
-| Coverage, lines and branches | 90% | RECORD_COVERAGE | fifth full pass, `signoff` coverage | 4f45945 |
-| Mutants, all and control | 85% and 70% | RECORD_MUTANTS | fifth full pass, `signoff` mutants | 4f45945 |
+| Coverage, lines and branches | 90% | 99.4% and 98.1% | fifth full pass, `signoff` coverage | 4f45945 |
+| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst) | fifth full pass, `signoff` mutants | 4f45945 |
 
 The `signoff` figures come from the `signoff run` inside that `make signoff`
 (build/signoff/full). It ended "SIGNOFF FAIL ... failed: ir, clocks,
@@ -66,7 +66,7 @@ electrical, record", because the checkout still carried the fourth pass's
 pending list, three of whose rows no longer matched a miss, and a record of
 the second pass's figures. With the pending list and record of this pass,
 `make signoff-full SIGNOFF_ARGS=--record` on the same build folder ended
-"RECORD_VERDICT". Power at the peak-workload window is RECORD_POWER mW
+"SIGNOFF OPEN nuthatch_mad (not signed off): 25 passed; open: routing, slack, clocks". Power at the peak-workload window is 113.7 mW
 (fakeram power is an estimate). runs/signoff.csv holds this pass's figures.
 
 ## Documents
@@ -112,7 +112,7 @@ Open items, each also in signoff/pending with its figure:
 * Hold misses by 23.2 ps from `scan_in[11]`, whose chain is clocked by
   `reg_clk` while its port counted from `core_clk`. The SDC is mended for the
   functional modes (1dfd56e) and awaits a pass. In `scan_shift` one clock
-  drives both trees, so the port still counts from their common mean, 45 ps
+  drives both trees, so the port still counts from their common mean, 60 ps
   ahead of the `reg_clk` chain; that needs hold delay on the port's path in
   the layout, which the flow, timing `func` alone, does not add.
 * Clock slew reads 70.9 ps at TT, against 60 ps, on six always-on registers
