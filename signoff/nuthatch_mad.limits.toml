@@ -65,3 +65,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_occasion_cycles"
 max = 491520                     # one 0.5 ms slot
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 45640                      # 53% utilization at RTL freeze, 1.5:1 (174.42 um high)
