@@ -43,10 +43,12 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export REMOVE_ABC_BUFFERS = 1
 
 # FLOORPLAN
-# Core of 255.42 x 170.1 um (630 rows) at 1.5:1 and 53% of the cell area
-# after the clock tree and its repair plus the macros (doc/plan.rst, Floorplan)
-export CORE_AREA ?= 2.16 2.16 257.58 172.26
-export DIE_AREA ?= 0 0 259.74 174.42
+# Die of 261.63 x 174.42 um at 1.5:1, from 53% of the cell area after the
+# clock tree and its repair plus the macros (doc/plan.rst, Floorplan). The
+# core keeps 2.16 um on every side, 257.31 x 170.1 um (630 rows).
+export CORE_AREA ?= 2.16 2.16 259.47 172.26
+export DIE_AREA ?= 0 0 261.63 174.42
+export MAD_DIE_ASPECT ?= 1.5
 export MAD_FENCE ?= 135.0 18.9 246.0 172.26
 export MAD_FENCE_GAP ?= 1.08
 export MAD_CHANNEL ?= 12.0
@@ -56,6 +58,9 @@ export MAD_TARGET_UTILIZATION ?= 53
 export MAD_UTILIZATION_TOLERANCE ?= 8
 
 export MAD_HALO ?= 2.0
+# Stacked memories stand this far apart, so that a wire to the lowest pin of
+# the upper one keeps its spacing to the top edge of the lower one
+export MAD_MACRO_GAP ?= 2.0
 export MACRO_ROWS_HALO_X = $(MAD_HALO)
 export MACRO_ROWS_HALO_Y = $(MAD_HALO)
 export MACRO_PLACE_HALO = $(MAD_HALO) $(MAD_HALO)
@@ -94,6 +99,14 @@ export MAD_MSG_GATE_CELL = ICGx4_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(MAD_FLOW)/cts.tcl
 export HOLD_SLACK_MARGIN ?= 15
+# The fifth full pass read its worst setup path 93 ps worse at sign-off than on
+# the placement estimate after the tree, and 28 ps worse than on the
+# global-route estimate: its adder nets route at two to three times their
+# estimated capacitance. Repair keeps this much (ps) in hand at both stages.
+export SETUP_SLACK_MARGIN ?= 40
+# Flow-only source latency (ps) of reg_clk, from the estimates' correlation
+# with the extraction at sign-off (flow/mad.tcl, mad_flow_constraints)
+export MAD_REG_CLOCK_OFFSET ?= 45
 # A cloned clamp would be an AND gate outside u_iso, which the clamp check refuses
 export SKIP_GATE_CLONING = 1
 

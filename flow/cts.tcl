@@ -2,7 +2,10 @@ source $::env(MAD_FLOW)/mad.tcl
 
 # MEMORY CLOCK PINS
 # Each memory goes back on the tree it came from, on the leaf net whose
-# buffer is nearest to its clock pin, so it is clocked with the flops around it
+# buffer is nearest to its clock pin, so it is clocked with the flops around it.
+# A memory's clock pin is 25 fF, as much as a leaf's own flops and wire. Two
+# memories of a mirrored pair on one leaf gave its flops 70.9 ps of clock
+# slew at the typical corner, against 60 ps, so a leaf takes one memory.
 proc mad_leaf_nets {root} {
   set leaves {}
   set queue [list $root]
@@ -40,6 +43,7 @@ proc mad_net_driver_point {net} {
 }
 
 set block [mad_block]
+set taken {}
 foreach entry $::mad::memory_clocks {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]
@@ -48,6 +52,7 @@ foreach entry $::mad::memory_clocks {
   set best $root
   set best_distance {}
   foreach leaf [mad_leaf_nets $root] {
+    if {$leaf in $taken} continue
     set point [mad_net_driver_point $leaf]
     if {[llength $point] != 3 || ![lindex $point 0]} continue
     set distance [expr {abs([lindex $point 1] - $px) + abs([lindex $point 2] - $py)}]
@@ -56,7 +61,11 @@ foreach entry $::mad::memory_clocks {
       set best_distance $distance
     }
   }
+  if {$best eq $root} {
+    utl::error FLW 937 "No free leaf net for $inst_name/$pin_name on [$root getName]."
+  }
   $iterm connect $best
+  lappend taken $best
   utl::info FLW 931 "$inst_name/$pin_name on [$best getName]."
 }
 
@@ -93,6 +102,7 @@ mad_fence_buffers 1
 set ::clock_tree_built 1
 source $::env(MAD_SDC)
 set_propagated_clock [all_clocks]
+mad_flow_constraints
 estimate_parasitics -placement
 
 # CLOCK BALANCE

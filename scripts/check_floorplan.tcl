@@ -171,7 +171,9 @@ proc mad_check_orientation {} {
     set stacked 0
     foreach other $macros {
       lassign [mad_box_um [$other getBBox]] ox0 oy0 ox1 oy1
-      if {$other ne $inst && abs($oy0 - $y1) < 0.05 && abs($ox0 - $x0) < 0.01 && abs($ox1 - $x1) < 0.01} {
+      set gap [expr {$oy0 - $y1}]
+      if {$other ne $inst && $gap > -0.01 && $gap < $::env(MAD_MACRO_GAP) + 0.1
+          && abs($ox0 - $x0) < 0.01 && abs($ox1 - $x1) < 0.01} {
         set stacked 1
       }
     }
@@ -209,6 +211,49 @@ proc mad_check_orientation {} {
     }
   }
   mad_result orientation $problems
+}
+
+# STACKING
+# Memories above one another keep MAD_MACRO_GAP between them. Abutting
+# memories left a wire to the upper one's lowest pin within M4 spacing of the
+# lower one's top edge.
+proc mad_check_stacking {} {
+  set gap $::env(MAD_MACRO_GAP)
+  set macros {}
+  foreach inst [[mad_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set problems {}
+  foreach lower $macros {
+    lassign [mad_box_um [$lower getBBox]] x0 y0 x1 y1
+    foreach upper $macros {
+      lassign [mad_box_um [$upper getBBox]] ux0 uy0 ux1 uy1
+      if {$upper eq $lower || $ux1 <= $x0 || $ux0 >= $x1 || $uy0 < $y0} continue
+      set space [expr {$uy0 - $y1}]
+      if {$space < $gap - 1e-3} {
+        lappend problems [format "%s stands %.3f um below %s, less than %s um" \
+          [$lower getName] $space [$upper getName] $gap]
+      }
+    }
+  }
+  mad_result stacking $problems
+}
+
+# OUTLINE
+# The die at the plan's aspect ratio
+proc mad_check_outline {} {
+  lassign [mad_die_box] dx0 dy0 dx1 dy1
+  set width [expr {$dx1 - $dx0}]
+  set height [expr {$dy1 - $dy0}]
+  set aspect [expr {$width / $height}]
+  utl::info FLW 939 [format "Die %.3f x %.3f um, %.0f um2, aspect %.4f:1." $width $height [expr {$width * $height}] $aspect]
+  set problems {}
+  if {abs($aspect - $::env(MAD_DIE_ASPECT)) > 0.001} {
+    lappend problems [format "the die's aspect is %.4f:1, not %s:1" $aspect $::env(MAD_DIE_ASPECT)]
+  }
+  mad_result outline $problems
 }
 
 # SCAN
@@ -626,6 +671,9 @@ proc mad_check_fence {legal} {
   set group [mad_fence_group]
   set fence [list [mad_dbu $fx0] [mad_dbu $fy0] [mad_dbu $fx1] [mad_dbu $fy1]]
   set cell_area 0.0
+  set outside_area 0.0
+  set fence_macros 0.0
+  set outside_macros 0.0
   foreach inst [$block getInsts] {
     set member [expr {[$inst getGroup] eq $group}]
     set helper [mad_is_helper_cell $inst]
@@ -635,9 +683,20 @@ proc mad_check_fence {legal} {
     if {$member && ![mad_in_msg $inst] && !$helper} {
       lappend problems "[$inst getName] is in the fence group but not in u_msg"
     }
-    if {$member && [mad_is_logic [$inst getMaster]]} {
-      set master [$inst getMaster]
-      set cell_area [expr {$cell_area + [mad_um [$master getWidth]] * [mad_um [$master getHeight]]}]
+    set master [$inst getMaster]
+    set area [expr {[mad_um [$master getWidth]] * [mad_um [$master getHeight]]}]
+    if {[mad_is_logic $master]} {
+      if {$member} {
+        set cell_area [expr {$cell_area + $area}]
+      } else {
+        set outside_area [expr {$outside_area + $area}]
+      }
+    } elseif {[$master isBlock]} {
+      if {[mad_in_msg $inst]} {
+        set fence_macros [expr {$fence_macros + $area}]
+      } else {
+        set outside_macros [expr {$outside_macros + $area}]
+      }
     }
     if {![$inst isPlaced] || !$legal} continue
     if {$member && ![mad_inside [mad_rect [$inst getBBox]] $fence]} {
@@ -648,7 +707,13 @@ proc mad_check_fence {legal} {
   if {[llength $msg_macros] != 4} {
     lappend problems "[llength $msg_macros] memories in u_msg, not 4"
   }
-  utl::info FLW 925 [format "Fence cells: %.0f um2." $cell_area]
+  # Cell area over the room that memories leave, on each side of the fence
+  set fence_area [expr {($fx1 - $fx0) * ($fy1 - $fy0)}]
+  set core_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
+  set inside [expr {100.0 * $cell_area / ($fence_area - $fence_macros)}]
+  set outside [expr {100.0 * $outside_area / ($core_area - $fence_area - $outside_macros)}]
+  utl::info FLW 925 [format "Fence cells: %.0f um2, %.1f%% of the fence without its memories; always-on cells %.0f um2, %.1f%% of the rest of the core without its memories." \
+    $cell_area $inside $outside_area $outside]
   mad_result fence $problems
 }
 
@@ -727,6 +792,8 @@ proc mad_check_floorplan {{legal 1}} {
   mad_check_keepouts $legal
   mad_check_pin_sides
   mad_check_orientation
+  mad_check_stacking
+  mad_check_outline
   mad_check_scan
   mad_check_layers
   mad_check_fence $legal
