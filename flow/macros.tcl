@@ -42,10 +42,10 @@ set x [mad_place [lindex $re 3] [expr {$x + $channel}] $cy1 R0]
 # Profile memories, one column at the fence boundary, pins towards the combiner,
 # MAD_MACRO_GAP apart
 set width [mad_um [[[lindex $profile 0] getMaster] getWidth]]
-set height [mad_um [[[lindex $profile 0] getMaster] getHeight]]
 set x [expr {$fx0 - $::env(MAD_FENCE_GAP) - $halo - $width}]
 mad_place [lindex $profile 0] $x $cy1 R0
-mad_place [lindex $profile 1] $x [expr {$cy1 - $height - $::env(MAD_MACRO_GAP)}] R0
+set bottom [mad_um [[[lindex $profile 0] getBBox] yMin]]
+mad_place [lindex $profile 1] $x [expr {$bottom - $::env(MAD_MACRO_GAP)}] R0
 
 # VDD_MSG memories along the north edge of the fence: residual pair from the
 # west edge, estimate pair from the east edge
