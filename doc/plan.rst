@@ -419,9 +419,12 @@ with the growth that the tree and its repair showed there:
    * - Total
      - 23,037
 
-At 53% the core is 43,466 um2. At 1.5:1 that is 255.42 x 170.1 um, which is
-630 rows. The chain's tie cells (about 450 um2) leave when the chains are
-stitched, which gives the tree and repair of the final run some room.
+At 53% the core is 43,466 um2, 630 rows of 0.27 um. The outline that chip
+integration sees is the die, which keeps 2.16 um outside the core on every
+side, so the die is set to 1.5:1 at the height of those rows: 261.63 x
+174.42 um (45,634 um2), with a core of 257.31 x 170.1 um inside it. The
+chain's tie cells (about 450 um2) leave when the chains are stitched, which
+gives the tree and repair of the final run some room.
 
 The routed design of the second full pass (runs/) fills 52.9% of this core
 with its cells and macros, fill left out, so the outline stands.
@@ -433,19 +436,36 @@ it:
   simulation of the placed netlist found it unknown after reset until the
   first report beat.
 
-The fence is sized from its own content. VDD_MSG held 7,329 um2 of the placed
-cells, far above the plan's 14,000-cell estimate, and at 95 x 145 um the
-fence was 76% full without the memories' halos, so the first pass could not
-legalise the repair buffers there. It is now 111 x 153.36 um (x = 135 to
-246 um, up to the north edge), 17,023 um2 with 4,213 um2 of memories, so the
-cells fill about 60% of the rest. The strips south (16.7 um) and east (11.6 um)
-of it stay always-on.
+The fence is 111 x 153.36 um (x = 135 to 246 um, up to the north edge),
+17,018 um2 with 4,213 um2 of memories. In the first pass VDD_MSG held 7,329
+um2 of placed cells, and a fence of 95 x 145 um was 76% full without the
+memories' halos, so the repair buffers could not be legalised there. Later
+passes need far less. The floorplan check measures both sides on the final
+database, and in the fifth full pass (run 8) the fence's cells took 3,170
+um2, 24.8% of the fence without its memories, against 8,279 um2 and 42.7% on
+the always-on side.
+
+We keep the fence at this size for these reasons:
+
+* It must cover the six bump sites at x = 175 and 225 um with their 16 um
+  pads (x = 167 to 233 um, y from 17 um), since three VDD_MSG bumps are
+  needed to hold its drop.
+* Its north edge holds the two memory pairs with their channels, 90.9 um,
+  and the pins of the west pair need logic rows on their side.
+* The always-on side routes without overflow at its density, and its timing
+  meets, while the setup misses of every pass lie inside the fence. Moving
+  the west edge to x = 150 um would give the always-on side about 2,300 um2,
+  its density would fall from 42.7% to about 38%, and the engine would have
+  less room for the repair and hold buffers that it takes after the tree.
+
+The strips south (16.7 um) and east (13.5 um) of it stay always-on.
 
 * The four RE memories stand along the north edge in the west half, in mirrored
   pairs whose pin edges face a shared channel. The lanes sit in a row under
   them, and read data is registered in the channel.
 * The profile memories are stacked in one column next to the combiner, at the
-  boundary to the fence.
+  boundary to the fence, 2 um apart. Where they abutted, a wire to the upper
+  memory's lowest pin came within M4 spacing of the lower one's top edge.
 * The fence holds the four VDD_MSG memories along its north edge and the engine
   below them, at 111 x 153.36 um. It stops short of the south and east edges,
   which keep always-on strips for the clamps, the report and the egress
@@ -552,9 +572,10 @@ The derivation, first on the placement of the earlier 246 x 164 um core:
   (1.3 ohm/um) to reach the cells. Six pairs took VDD_MSG from 3.41% to 2.98%
   and VSS from 3.78% to 2.99%. With the tight pair below they take 54% of the
   free M7, where global routing had used 0.45% of M7.
-* The current floorplan (255.42 x 170.1 um, fence from x = 135 to 246 um) puts
-  the east strip almost wholly in the M7 band from 245.76 to 256 um. A tight
-  pair (0.1 um apart) right after each band reaches it.
+* The floorplan of this derivation (core 255.42 x 170.1 um, fence from x =
+  135 to 246 um) put the east strip almost wholly in the M7 band from 245.76
+  to 256 um. A tight pair (0.1 um apart) right after each band reaches it.
+  The 1.5:1 die adds 1.89 um to the east strip, beyond that band.
 
 .. list-table:: Worst drop at 1.25 times the peak budget, % of 0.63 V
    :header-rows: 1

@@ -80,3 +80,27 @@ residual-latency: $(RESIDUAL_TRACE)
 residual-latency-fault: $(RESIDUAL_TRACE)
 	$(PYTHON) scripts/residual_latency.py $(RESIDUAL_TRACE) --make-fault $(RESIDUAL_DIR)/workload_late.vcd
 	$(PYTHON) scripts/residual_latency.py $(RESIDUAL_DIR)/workload_late.vcd; test $$? -eq 1
+
+# LAYOUT REPORTS ON THE SIGN-OFF RUN
+# They read the extraction and layout of signoff-full. Neither judges a limit:
+# clock slew at the registers is signoff's, and these figures go to runs/.
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
+REPORTS_BUILD := $(BUILD)/reports
+
+.PHONY: clock-slew estimate-correlation
+
+clock-slew:
+	mkdir -p $(REPORTS_BUILD)
+	for corner in SS TT FF; do \
+	  MAD_SLEW_SIGNOFF=$(abspath $(SIGNOFF_OUT)) MAD_SLEW_CORNER=$$corner \
+	    openroad -no_init -exit -threads $(THREADS) scripts/clock_slew.tcl > $(REPORTS_BUILD)/clock_slew_$$corner.log 2>&1 \
+	    || { tail -5 $(REPORTS_BUILD)/clock_slew_$$corner.log; exit 1; }; \
+	  grep '^SLEW' $(REPORTS_BUILD)/clock_slew_$$corner.log; \
+	done
+
+estimate-correlation:
+	mkdir -p $(REPORTS_BUILD)
+	FLOW_HOME=$(FLOW_HOME) MAD_CORR_ODB=$(abspath $(SIGNOFF_OUT))/layout/final.odb MAD_CORR_SIGNOFF=$(abspath $(SIGNOFF_OUT)) \
+	  openroad -no_init -exit -threads $(THREADS) scripts/estimate_correlation.tcl > $(REPORTS_BUILD)/estimate_correlation.log 2>&1 \
+	  || { tail -5 $(REPORTS_BUILD)/estimate_correlation.log; exit 1; }
+	grep '^CORR' $(REPORTS_BUILD)/estimate_correlation.log
