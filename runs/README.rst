@@ -169,3 +169,13 @@ last full sign-off run, written by ``make signoff-full SIGNOFF_ARGS=--record``.
      - not reached
      - no change made
      - full_pass_5.rst
+   * - sixth full pass, one ``make signoff`` from a clean checkout (run 9)
+     - ae6ed4a (flow of e3c442b)
+     - GDS and the groups of ``make signoff``, all of them run
+     - +18.9 at sign-off; +5.4 after the global-route repair
+     - 0 at sign-off
+     - +1.2 ps at FF, from ``scan_in[6]``
+     - 0
+     - 0 after detailed routing
+     - 52.4% of 43,768 um2 with the macros, fill left out
+     - full_pass_6.rst

@@ -31,8 +31,8 @@ set_propagated_clock [all_clocks]
 
 # TREES
 # Every pin on a net of the clock network, memory clock pins included,, by the tree that the tree builder
-# named the net after, with memory clock pins apart; the nets above the first
-# split of core_clk's tree count as its root
+# named the net after, and by kind of pin (buffer or gate, register, memory);
+# the nets above the first split of core_clk's tree count as its root
 set worst [dict create]
 set counted 0
 foreach net [[ord::get_db_block] getNets] {
@@ -48,9 +48,13 @@ foreach net [[ord::get_db_block] getNets] {
     set tree root
   }
   foreach iterm [$net getITerms] {
-    set kind $tree
-    if {[[[$iterm getInst] getMaster] isBlock]} {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
       set kind "$tree memories"
+    } elseif {[string match *DFF* [$master getName]] || [string match SDF* [$master getName]]} {
+      set kind "$tree registers"
+    } else {
+      set kind "$tree buffers"
     }
     set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set pin [get_pins -quiet $name]
@@ -72,6 +76,6 @@ if {$counted == 0} {
 }
 dict for {tree entry} $worst {
   lassign $entry slew name
-  puts [format "SLEW %s %-17s worst %.1f ps at %s" $corner $tree $slew $name]
+  puts [format "SLEW %s %-18s worst %.1f ps at %s" $corner $tree $slew $name]
 }
 puts "SLEW $corner $counted pins"
