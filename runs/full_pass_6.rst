@@ -134,8 +134,30 @@ Flow
      - 1
      - 0
 
+From the logs of the tree and global-route stages::
+
+  [INFO FLW-0931] u_frontend.u_re0.u_macro/clk on clknet_leaf_176_core_clk_regs.
+  [INFO FLW-0931] u_frontend.u_re1.u_macro/clk on clknet_leaf_175_core_clk_regs.
+  [INFO FLW-0938] reg_clk source latency 45 ps in the flow; scan_in[11] held against core_clk too.
+  [INFO FLW-0932] Clock balance at the slow corner: core_clk 408.7 ps, reg_clk 415.2 ps; fast corner 240.1 and 259.3 ps.
+  worst slack max -19.41
+  final |       0 |     780 |       28 |      0 |    41 |    +0.0% |   40.034 | ...
+  worst slack max 5.35
+  worst slack min 12.19
+
 Sign-off
 --------
+
+From the recorded ``signoff run``::
+
+  PASS  slack        54 of 54 items passed, 444 s
+  PASS  clocks       21 of 21 items passed, 929 s
+  PASS  routing      5 of 5 items passed, 1517 s
+  OPEN  electrical   16 of 19 items passed, 433 s
+  slew/func/SS fail 3 pins over; worst u_msg/place29576/A 0.3237 ns (at most 0.32)
+  setup/func/SS pass 0.018934 ns, u_msg/u_engine.y_pick[1]$_DFF_P_/QN to u_msg/u_engine.u_lane1.acc_im[0][22]$_DFFE_PP_/D
+  hold/func/FF pass 0.001156 ns, scan_in[6] to u_occasion.cand_row[6][82]$_SDFFCE_PN0P_/SI
+
 
 .. list-table::
    :header-rows: 1
