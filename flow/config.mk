@@ -120,6 +120,9 @@ export POST_FILLCELL_TCL = $(MAD_FLOW)/fill.tcl
 # buffers, which go where the fast corner keeps this much hold slack (ps)
 export MAD_ECO_SETUP_MARGIN ?= 10
 export MAD_ECO_HOLD_KEEP ?= 25
+# The flavour swaps of flow/eco_swap.tcl take every driver of a pin whose slew
+# at the slow corner comes within this share (%) of the Liberty limit
+export MAD_ECO_SLEW_MARGIN ?= 10
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(MAD_FLOW)/final.tcl

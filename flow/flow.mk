@@ -4,7 +4,8 @@ MAD_FLOW := $(MAD_ROOT)/flow
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 MAD_VARIANT ?= base
-# ECO on the routed database (flow/eco.tcl): MAD_ECO=1 runs it
+# ECO on the routed database: flavour swaps alone by default, MAD_ECO=1 runs
+# flow/eco.tcl
 MAD_ECO ?= 0
 MAD_WORK = $(MAD_ROOT)/build/flow
 MAD_RESULTS = $(MAD_WORK)/results/asap7/nuthatch_mad/$(MAD_VARIANT)
@@ -41,7 +42,7 @@ MAD_IN_place = $(addprefix $(MAD_FLOW)/,pins.tcl pre_global_place.tcl global_pla
   resize.tcl detail_place.tcl)
 MAD_IN_cts = $(addprefix $(MAD_FLOW)/,pre_cts.tcl cts.tcl)
 MAD_IN_route = $(addprefix $(MAD_FLOW)/,global_route.tcl fill.tcl)
-MAD_IN_eco = $(MAD_FLOW)/eco.tcl
+MAD_IN_eco = $(MAD_FLOW)/eco.tcl $(MAD_FLOW)/eco_swap.tcl
 MAD_IN_final = $(MAD_FLOW)/final.tcl
 
 MAD_SECTIONS_synth = SOURCES LIBRARIES CORNERS SYNTHESIS
@@ -75,16 +76,15 @@ $(MAD_RESULTS)/5_3_fillcell.odb: $(MAD_RESULTS)/4_cts.odb $(MAD_STAMPS)/route.sh
 	$(MAD_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run
-# again on the same routed database. It is off by default: on the routed
-# database of the second full pass its repair met setup and hold, but its
-# detailed route reported violations on untouched nets by the hundred
-# thousand and ran out of memory.
+# again on the same routed database. By default it only swaps drivers to
+# their SLVT twins where the extraction shows slew near the limit, which
+# keeps every wire (flow/eco_swap.tcl). MAD_ECO=1 runs the full ECO with
+# repair, buffers and incremental routing (flow/eco.tcl) instead.
 $(MAD_RESULTS)/5_route.odb: $(MAD_RESULTS)/5_3_fillcell.odb $(MAD_STAMPS)/eco.sha
 ifeq ($(MAD_ECO),1)
 	$(call MAD_RUN,flow/eco.tcl)
 else
-	cp $(MAD_RESULTS)/5_3_fillcell.odb $@
-	cp $(MAD_RESULTS)/5_1_grt.sdc $(MAD_RESULTS)/5_route.sdc
+	$(call MAD_RUN,flow/eco_swap.tcl)
 endif
 
 $(MAD_RESULTS)/6_final.odb: $(MAD_RESULTS)/5_route.odb $(MAD_STAMPS)/final.sha
