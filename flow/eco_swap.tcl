@@ -90,6 +90,12 @@ if {[sta::max_slew_violation_count] > 0} {
   utl::warn FLW 976 "ECO swap: slew violations remain after $swapped swaps."
 }
 
-mad_connect_supplies
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+# The extraction stays in this session's database (45 MB more), and a GDS
+# streamed from a database written here lacked eight M2 shapes of it at
+# sign-off, so the swaps are written out and made on the routed database by
+# eco_apply.tcl
+set fh [open $::env(RESULTS_DIR)/5_4_eco_swaps.txt w]
+dict for {name cell} $drivers {
+  puts $fh [list $name [[[sta::sta_to_db_inst $cell] getMaster] getName]]
+}
+close $fh

@@ -42,7 +42,7 @@ MAD_IN_place = $(addprefix $(MAD_FLOW)/,pins.tcl pre_global_place.tcl global_pla
   resize.tcl detail_place.tcl)
 MAD_IN_cts = $(addprefix $(MAD_FLOW)/,pre_cts.tcl cts.tcl)
 MAD_IN_route = $(addprefix $(MAD_FLOW)/,global_route.tcl fill.tcl)
-MAD_IN_eco = $(MAD_FLOW)/eco.tcl $(MAD_FLOW)/eco_swap.tcl
+MAD_IN_eco = $(MAD_FLOW)/eco.tcl $(MAD_FLOW)/eco_swap.tcl $(MAD_FLOW)/eco_apply.tcl
 MAD_IN_final = $(MAD_FLOW)/final.tcl
 
 MAD_SECTIONS_synth = SOURCES LIBRARIES CORNERS SYNTHESIS
@@ -78,13 +78,15 @@ $(MAD_RESULTS)/5_3_fillcell.odb: $(MAD_RESULTS)/4_cts.odb $(MAD_STAMPS)/route.sh
 # The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run
 # again on the same routed database. By default it only swaps drivers to
 # their SLVT twins where the extraction shows slew near the limit, which
-# keeps every wire (flow/eco_swap.tcl). MAD_ECO=1 runs the full ECO with
-# repair, buffers and incremental routing (flow/eco.tcl) instead.
+# keeps every wire: flow/eco_swap.tcl chooses them on its own extraction and
+# flow/eco_apply.tcl makes them on the routed database. MAD_ECO=1 runs the
+# full ECO with repair, buffers and incremental routing (flow/eco.tcl) instead.
 $(MAD_RESULTS)/5_route.odb: $(MAD_RESULTS)/5_3_fillcell.odb $(MAD_STAMPS)/eco.sha
 ifeq ($(MAD_ECO),1)
 	$(call MAD_RUN,flow/eco.tcl)
 else
 	$(call MAD_RUN,flow/eco_swap.tcl)
+	$(call MAD_RUN,flow/eco_apply.tcl)
 endif
 
 $(MAD_RESULTS)/6_final.odb: $(MAD_RESULTS)/5_route.odb $(MAD_STAMPS)/final.sha
