@@ -179,3 +179,13 @@ last full sign-off run, written by ``make signoff-full SIGNOFF_ARGS=--record``.
      - 0 after detailed routing
      - 52.4% of 43,768 um2 with the macros, fill left out
      - full_pass_6.rst
+   * - ECO swaps on run 9's routed database, then ``make signoff`` again
+     - ae6ed4a (flow of ba3d6a0)
+     - GDS and the groups of ``make signoff``; SIGNOFF PASS
+     - +18.9 at sign-off
+     - 0 at sign-off
+     - +1.2 ps at FF
+     - 0
+     - 0 (no wire changed)
+     - 52.4% of 43,768 um2; 11 cells swapped to SLVT
+     - full_pass_6.rst

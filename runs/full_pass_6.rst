@@ -14,8 +14,9 @@ folder ended::
   SIGNOFF OPEN nuthatch_mad (not signed off): 26 passed; open: electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
 Setup, hold, clock slew and the routing rules, which the fifth pass missed,
-now pass in every mode and corner. Three data pins miss the slew limit at SS
-by up to 3.7 ps.
+now pass in every mode and corner. Three data pins missed the slew limit at
+SS by up to 3.7 ps, and the ECO stage on the same routed database took them
+(last section), after which ``signoff run`` ended "SIGNOFF PASS".
 
 Causes and fixes
 ----------------
@@ -289,5 +290,46 @@ What it decided
   pass met setup, hold, clock slew and port skew in every mode and corner.
 * Hold at FF has 1.2 ps left, on a core chain's scan input, and port skew
   48.6 ps of 50.9 ps. Neither has margin.
-* The three slew pins are a case for the ECO stage: a flavour swap of their
-  drivers keeps every wire.
+* The three slew pins were a case for the ECO stage: a flavour swap of their
+  drivers kept every wire, and the block signed off with it.
+
+The ECO stage on this pass's routed database
+--------------------------------------------
+
+The three slew pins were taken by the ECO stage, which by default now makes
+flavour swaps alone. flow/eco_swap.tcl extracts the routed database, reads
+the committed SDC in ``func``, lowers the slew limit by 10%
+(``MAD_ECO_SLEW_MARGIN``) and lists the driver of every pin over it.
+flow/eco_apply.tcl then gives each its SLVT twin on the routed database, with
+the same outline and pins, so no wire changes. We brought the build folder of
+this pass up to ba3d6a0 and ran ``make signoff SIGNOFF_ARGS=--record`` again:
+only the ECO stage, the final stage and the groups after it ran. The stage
+logged::
+
+  [INFO FLW-0970] ECO swap before: setup 18.9 ps, hold -3.6 ps, 3 slew violations.
+  [INFO FLW-0972] ECO swap: 11 drivers of pins over 288 ps.
+  [INFO FLW-0974] ECO swap: _71119_ INVx3_ASAP7_75t_R -> INVx3_ASAP7_75t_SL.
+  [INFO FLW-0970] ECO swap after: setup 18.9 ps, hold -3.6 ps, 0 slew violations.
+  [INFO FLW-0985] ECO apply: 11 cells swapped on the routed database.
+
+The stage's own hold figure (-3.6 ps) is the flow's two-corner reading on
+the ORFS fast corner, which sign-off, one corner at a time, reads as +1.2 ps.
+The swaps did not change it.
+
+A first version wrote the database of the extracting session. The
+extraction stays in that database (it grew from 163 to 208 MB), and
+``signoff`` lvs then failed on ``gds/wires``: "8 wires, vias or pins of the
+database are missing from the GDS", on M2 at flops far from any swapped cell.
+We did not find which shapes the extraction changed. Making the swaps in a
+session of their own on the routed database, which is ba3d6a0, removed it.
+
+Every step of that second ``make signoff`` passed, the clock-slew and
+correlation reports included, and its ``signoff run`` ended::
+
+  SIGNOFF PASS nuthatch_mad: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The worst data slew is now 285.7 ps at SS (``u_msg/place29576/A``), the SLVT
+share 5.43% (4,701 of 86,618), and every other figure of the tables above is
+unchanged. The routed database and every stage before the ECO are those of
+the clean run of e3c442b. No single ``make signoff`` from an empty build
+folder has run ba3d6a0 end to end.

@@ -11,53 +11,54 @@ supply VDD_MSG.
 
 ![Placed and routed layout, sixth full pass](runs/final_placement.png)
 
-**Status: not signed off.** RTL frozen at 2e3afaf, with one change after
-freeze (ae6ed4a, the `m_axis_tlast` reset, from the four-state simulation).
-The sixth full pass (run 9, runs/full_pass_6.rst) was one `make signoff` from
-a clean checkout of e3c442b: every flow stage from synthesis to GDS, then the
-views, the project's scripts with their faults and `signoff run` on every
-group, mode and corner. Every step ran and every project script passed. With
-this pass's pending list, `signoff run` ends "SIGNOFF OPEN nuthatch_mad (not
-signed off): 26 passed; open: electrical". Setup, hold, clock slew, port
-skew, IR drop and the routing rules pass in every mode and corner. Three data
-pins miss the 320 ps slew limit at SS by up to 3.7 ps, and that miss stands
-in signoff/pending with its cause. The figures below come from that run.
+**Status: signed off (`SIGNOFF PASS nuthatch_mad: 27 passed`).** RTL frozen
+at 2e3afaf, with one change after freeze (ae6ed4a, the `m_axis_tlast` reset,
+from the four-state simulation). The sixth full pass (run 9,
+runs/full_pass_6.rst) was one `make signoff` from a clean checkout of
+e3c442b, which missed only the data slew limit on three pins at SS. Its build
+folder was then brought up to ba3d6a0, whose ECO stage swaps the drivers of
+those pins to their SLVT twins on the routed database, and `make signoff
+SIGNOFF_ARGS=--record` ran again there: the ECO and final stages, the views,
+every project script with its fault, and `signoff run` on every group, mode
+and corner. Every step passed, and `signoff run` ended "SIGNOFF PASS
+nuthatch_mad: 27 passed". The pending list is empty. The figures below come
+from that run (commit ba3d6a0, layout of e3c442b plus the ECO).
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, SS | 0 ps | +18.9 ps in `func` and `msg_off`, +3,498 ps in `scan_shift` | sixth full pass, `signoff` slack | e3c442b |
-| Hold, every mode and corner | 0 ps | +12.8 ps at SS, +7.1 at TT, +1.2 at FF, the same path (`scan_in[6]`) in every mode | sixth full pass, `signoff` slack | e3c442b |
-| Port-register skew | 50.9 ps | 48.6 ps at SS | sixth full pass, `signoff` clocks | e3c442b |
-| Clock slew at the registers | 60 ps at TT | 46.9 ps (70.3 ps at SS) | sixth full pass, `signoff` clocks and `make clock-slew` | e3c442b |
-| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | slew 323.7 ps at SS on 3 pins against 320 ps (not met); the rest met | sixth full pass, `signoff` electrical | e3c442b |
-| `core_clk` and `reg_clk` balance | balanced | mean arrival at SS 357.7 and 368.9 ps, extracted | `make estimate-correlation` | e3c442b |
-| Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | e3c442b |
-| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL, in `make signoff` | e3c442b |
-| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.69%, VDD_MSG 2.20%, VSS 2.15% | sixth full pass, `signoff` ir | e3c442b |
-| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.74%, VDD_MSG 2.70%, VSS 2.80% | `make grid-model` on the pass's placement | e3c442b |
-| SLVT share | at most 32% of cells | 5.41% (4,690 of 86,618) | `make slvt-share` on the final database | e3c442b |
-| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | `make floorplan-final`, `signoff` goals | e3c442b |
-| Utilization | 53% | 52.4% of 43,768 um2 (cells and macros, fill left out) | `make floorplan-final` | e3c442b |
-| Global-route overflow | 0 | 0 | sixth full pass | e3c442b |
-| Routing rules | 0 violations | 0 | sixth full pass, `signoff` routing | e3c442b |
-| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | sixth full pass | e3c442b |
-| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | sixth full pass | e3c442b |
-| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | `make scan-sim` on the final netlist | e3c442b |
-| Four-state reset | no control output unknown | passes | `make fourstate-sim` on the final netlist | e3c442b |
-| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | `make powerdown-sim` on the final netlist | e3c442b |
-| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | e3c442b |
-| Floorplan and scan rules on the routed database | all | 11 of 11 | `make floorplan-final` | e3c442b |
-| Coverage, lines and branches | 90% | 99.4% and 98.1% | sixth full pass, `signoff` coverage | e3c442b |
-| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst) | sixth full pass, `signoff` mutants | e3c442b |
+| Setup, every mode, SS | 0 ps | +18.9 ps in `func` and `msg_off`, +3,498 ps in `scan_shift` | sixth full pass with its ECO, `signoff` slack | ba3d6a0 |
+| Hold, every mode and corner | 0 ps | +12.8 ps at SS, +7.1 at TT, +1.2 at FF, the same path (`scan_in[6]`) in every mode | sixth full pass with its ECO, `signoff` slack | ba3d6a0 |
+| Port-register skew | 50.9 ps | 48.6 ps at SS | sixth full pass with its ECO, `signoff` clocks | ba3d6a0 |
+| Clock slew at the registers | 60 ps at TT | 46.9 ps (70.3 ps at SS) | sixth full pass with its ECO, `signoff` clocks and `make clock-slew` | ba3d6a0 |
+| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 285.7 ps at SS against 320 ps (323.7 ps on 3 pins before the ECO) | sixth full pass with its ECO, `signoff` electrical | ba3d6a0 |
+| `core_clk` and `reg_clk` balance | balanced | mean arrival at SS 357.7 and 368.9 ps, extracted | `make estimate-correlation` | ba3d6a0 |
+| Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | ba3d6a0 |
+| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL, in `make signoff` | ba3d6a0 |
+| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.69%, VDD_MSG 2.20%, VSS 2.15% | sixth full pass with its ECO, `signoff` ir | ba3d6a0 |
+| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.74%, VDD_MSG 2.70%, VSS 2.80% | `make grid-model` on the pass's placement | ba3d6a0 |
+| SLVT share | at most 32% of cells | 5.43% (4,701 of 86,618) | `make slvt-share` on the final database | ba3d6a0 |
+| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | `make floorplan-final`, `signoff` goals | ba3d6a0 |
+| Utilization | 53% | 52.4% of 43,768 um2 (cells and macros, fill left out) | `make floorplan-final` | ba3d6a0 |
+| Global-route overflow | 0 | 0 | sixth full pass with its ECO | ba3d6a0 |
+| Routing rules | 0 violations | 0 | sixth full pass with its ECO, `signoff` routing | ba3d6a0 |
+| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | sixth full pass with its ECO | ba3d6a0 |
+| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | sixth full pass with its ECO | ba3d6a0 |
+| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | `make scan-sim` on the final netlist | ba3d6a0 |
+| Four-state reset | no control output unknown | passes | `make fourstate-sim` on the final netlist | ba3d6a0 |
+| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | `make powerdown-sim` on the final netlist | ba3d6a0 |
+| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | ba3d6a0 |
+| Floorplan and scan rules on the routed database | all | 11 of 11 | `make floorplan-final` | ba3d6a0 |
+| Coverage, lines and branches | 90% | 99.4% and 98.1% | sixth full pass with its ECO, `signoff` coverage | ba3d6a0 |
+| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst) | sixth full pass with its ECO, `signoff` mutants | ba3d6a0 |
 
-The `signoff` figures come from `make signoff-full SIGNOFF_ARGS=--record` on
-the build folder of that `make signoff`, after the pending list had been
-brought up to date (the first run inside `make signoff` failed only on the
-fifth pass's pending rows and record). Power at the peak-workload window is
-114.2 mW (fakeram power is an estimate). runs/signoff.csv holds this pass's
-figures.
+The `signoff` figures come from the `signoff run` inside that second `make
+signoff` (build/signoff/full). Power at the peak-workload window is 114.2 mW
+(fakeram power is an estimate). runs/signoff.csv holds this pass's figures.
+The routed database and every stage before the ECO are those of the clean
+run of e3c442b; no single `make signoff` from an empty build folder has run
+ba3d6a0 end to end.
 
 ## Documents
 
@@ -93,18 +94,18 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 ## Open
 
-Open items, the first also in signoff/pending with its figure:
+Nothing stands in signoff/pending. These points remain:
 
-* Data slew misses the 320 ps Liberty limit at SS by up to 3.7 ps on three
-  pins, the far loads of three `u_ingress` `re_wr_data` nets that cross to the
-  fence. On this layout's extraction the SLVT twin of each driver brings them
-  to 286 ps without touching a wire.
-* The ECO stage (flow/eco.tcl) is off by default and has not run on this
-  pass. Its `repair_timing` crashed (signal 11) on the fifth pass's database.
+* No single `make signoff` from an empty build folder has run the current
+  commit end to end. The pass that signed off ran e3c442b from a clean
+  checkout and then the ECO and everything after it on ba3d6a0.
 * Hold at FF keeps 1.2 ps and port skew 48.6 ps of 50.9 ps: neither has
   margin. The flow's clock correction (a 45 ps `reg_clk` source latency) is
   fitted to two passes' correlation and would need a new fit after a change
   to the tree.
+* The full ECO (flow/eco.tcl, `MAD_ECO=1`) with repair, hold buffers and
+  incremental routing is not part of the signed-off run; its `repair_timing`
+  crashed (signal 11) on the fifth pass's database.
 * The tree's own pins are not judged by sign-off: three leaf buffers in the
   channel between RE1 and RE2 read 93 ps at their inputs at TT, and the
   memory clock pins up to 91.8 ps.
