@@ -323,8 +323,9 @@ database are missing from the GDS", on M2 at flops far from any swapped cell.
 We did not find which shapes the extraction changed. Making the swaps in a
 session of their own on the routed database, which is ba3d6a0, removed it.
 
-Every step of that second ``make signoff`` passed, the clock-slew and
-correlation reports included, and its ``signoff run`` ended::
+Every step of that second ``make signoff`` passed ("signoff: 21 passed, 0
+failed", the clock-slew and correlation reports included), and its
+``signoff run`` ended::
 
   SIGNOFF PASS nuthatch_mad: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 

@@ -20,8 +20,8 @@ folder was then brought up to ba3d6a0, whose ECO stage swaps the drivers of
 those pins to their SLVT twins on the routed database, and `make signoff
 SIGNOFF_ARGS=--record` ran again there: the ECO and final stages, the views,
 every project script with its fault, and `signoff run` on every group, mode
-and corner. Every step passed, and `signoff run` ended "SIGNOFF PASS
-nuthatch_mad: 27 passed". The pending list is empty. The figures below come
+and corner. It ended "signoff: 21 passed, 0 failed", and `signoff run`
+"SIGNOFF PASS nuthatch_mad: 27 passed". The pending list is empty. The figures below come
 from that run (commit ba3d6a0, layout of e3c442b plus the ECO).
 
 ## Targets
