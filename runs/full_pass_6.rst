@@ -54,6 +54,15 @@ pass's layout:
      - +36.4 ps
      - -54.7 ps
 
+The same readings on this pass's layout (``make estimate-correlation``),
+where the flow's ``reg_clk`` correction is not applied, since the script reads
+the committed SDC: placement 408.7 and 373.6 ps (-35.2 ps apart), global
+route 423.3 and 380.6 ps (-42.7 ps), extraction 357.7 and 368.9 ps (+11.3
+ps); setup +33.2, +5.4 and +18.9 ps. The estimates still put ``reg_clk`` 46
+to 54 ps early, which the 45 ps correction takes up to within 11 ps. Signal
+wire capacitance came out at 1.00 (placement) and 0.83 (global route) of the
+estimate, and clock wire capacitance at 0.93 and 0.76.
+
 Wire capacitance agreed on average (extracted over estimated 1.02 for signal
 nets and 0.93 for clock nets at placement, 0.82 and 0.74 at global route),
 but both estimates put ``core_clk``'s registers 47 to 63 ps late and
