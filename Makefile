@@ -134,6 +134,22 @@ signoff-group-%:
 	  else echo FAIL > $(SIGNOFF_STEP_DIR)/$$step.status; echo "step $$step: FAIL $$(date +%T)"; fi; \
 	done
 
+# MUTANT PROOFS
+mutant-proofs:
+	$(MAKE) -C formal proved proved-faults
+
+mutant-%:
+	$(MAKE) -C formal $@
+
+# LOCKSTEP OF A MUTANT AGAINST THE RTL
+mutant-lockstep:
+	$(PYTHON) tb/lockstep/run.py --mutant formal/mad_engine_m96.sv --module mad_engine --jobs $(THREADS)
+
+mutant-lockstep-fault:
+	$(PYTHON) tb/lockstep/run.py --mutant formal/faults/mad_detector_m93.sv --module mad_detector --seeds 2 --cycles 2000000 --jobs $(THREADS) --expect-fail
+
+.PHONY: mutant-proofs mutant-lockstep mutant-lockstep-fault
+
 # Layout picture of the final GDS for runs/ (KLayout's Python module)
 PYTHON_EXE ?= python3
 layout-picture:

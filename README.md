@@ -112,8 +112,11 @@ Nothing stands in signoff/pending. These points remain:
 * The fence's cells fill 24.8% of its free area against 42.1% outside it.
   doc/plan.rst gives the reasons for its size; a smaller fence has not been
   tried.
-* Four control mutants survive as equivalent at the ports, by reading, not by
-  proof; the sign-off counts hung mutant runs as caught.
+* Eight mutants of the sign-off's draw survive. Five are proved equivalent
+  (`make mutant-proofs`, with a fault run for each proof). For 95 and 100
+  one whole-block rule each stays undecided after two hours, and 96 has no
+  proof. A lockstep bench of 80 million cycles a mutant found no difference
+  at the ports for any of them (doc/verification.rst).
 * Figures for the memories rest on fakeram views with a typical corner only,
   so their timing and power are estimates.
 * The power-down fault run names no net after "the first of them" in its
