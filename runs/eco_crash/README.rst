@@ -1,0 +1,322 @@
+ECO on the routed database
+==========================
+
+The ECO stage (flow/eco.tcl) works on the routed database of a full pass,
+5_3_fillcell.odb, and writes 5_route.odb. On the routed database of the fifth
+full pass (run 8) its ``repair_timing -setup`` took signal 11 at its first
+move, with and without ``-skip_buffer_removal``, so the stage was left off.
+This record holds the reduction of that crash and the run of the rewritten
+stage on the same database. Every run here used OpenROAD 26Q2 as installed
+for the flow.
+
+Reproduction
+------------
+
+repro.tcl reads a database, the SDC of the route stage and either a SPEF
+(``ECO_CRASH_SPEF``) or placement estimates, and runs one iteration of
+``repair_timing -setup`` with one move type. cut_wires.tcl writes a copy of
+the database in which only the nets of the worst path to one endpoint keep
+their wires. Both run with the flow's environment::
+
+  ECO_CRASH_ODB=.../5_3_fillcell.odb ECO_CRASH_SPEF=.../5_4_eco.spef \
+    make -f flow/flow.mk run_orfs_target \
+    T="run RUN_SCRIPT=runs/eco_crash/repro.tcl RUN_LOG_NAME_STEM=eco_crash"
+
+The smallest failing case is the routed database as it is, with its own
+extraction and ``-sequence vt_swap -max_iterations 1``. It fails in 1.5
+minutes::
+
+  0* |   0 |   0 |   0 |   0 |   0 | +0.0% | -54.741 | -783.7 | -941.5 | 38 | u_msg/u_engine.u_lane1.acc_im\[1\]\[17\]$_DFFE_PP_/D
+  Signal 11 received
+   2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+   3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+   4# odb::dbInst::swapMaster(odb::dbMaster*)
+   5# rsz::BaseMove::replaceCell(sta::Instance*, sta::LibertyCell const*)
+   6# rsz::VTSwapSpeedMove::doMove(sta::Path const*, float)
+
+Cutting wires out of the database loses the crash, since the fault needs
+every net of two pins or more to have a wire (run 8 has 86,465 such nets; its
+128 nets without wires have one pin each). Destroying the wire of one net
+(``ECO_CRASH_CUT_NET=_00001_``) is enough for the same command to run
+through, and so is the database that cut_wires.tcl writes.
+
+.. list-table:: Runs on run 8's 5_3_fillcell.odb
+   :header-rows: 1
+
+   * - Wires
+     - Parasitics
+     - Command
+     - Result
+   * - all
+     - extracted SPEF
+     - ``repair_timing -setup`` (default moves)
+     - signal 11 in the pin swap: ``SwapPinsMove::swapPins``, ``dbITerm::disconnect``, ``GlobalRouter::addDirtyNet``
+   * - all
+     - extracted SPEF
+     - ``-skip_pin_swap``
+     - signal 11 in the rebuffer: ``BufferMove::doMove``, ``Resizer::makeBufferedNetGroute``, ``GlobalRouter::getPinGridPositions``
+   * - all
+     - placement estimates
+     - default moves
+     - signal 11 in the VT swap (``swapMaster``, ``addDirtyNet``)
+   * - all
+     - SPEF, then ``est::set_parasitics_src placement``
+     - default moves
+     - signal 11 in the pin swap
+   * - all
+     - SPEF
+     - ``-sequence vt_swap``, ``-sequence sizeup``
+     - signal 11 in ``swapMaster``
+   * - all
+     - SPEF
+     - ``global_route -start_incremental``, then default moves
+     - no crash; 53 iterations, -54.7 to -8.8 ps (17 resized, 2 buffers, 5 pin swaps), then ``RSZ-0074 Failed to build tree from global routes`` on a rebuffer
+   * - all but ``_00001_``
+     - SPEF
+     - ``-sequence vt_swap``
+     - no crash; 65 VT swaps, setup +2.4 ps
+   * - only the failing path's 33 nets (cut_wires.tcl)
+     - SPEF
+     - ``-sequence vt_swap``
+     - no crash; same 65 swaps
+   * - none
+     - SPEF
+     - ``-sequence vt_swap``
+     - no crash
+   * - all
+     - SPEF
+     - ``replace_cell`` to the SLVT twin, no repair_timing
+     - no crash; -54.74 to -54.13 ps
+   * - all
+     - none
+     - ``global_route -start_incremental``, ``replace_cell``, ``insert_buffer``
+     - no crash
+
+Cause
+-----
+
+The faulting instruction in ``GlobalRouter::addDirtyNet`` sets a flag in the
+router's record of the net, and the record is a null pointer. The router
+fills its table of nets only when it is initialised in the session, by
+``global_route`` or ``global_route -start_incremental``. repair_timing treats
+a block whose every routable net has a wire as routed, and then follows its
+moves with incremental global routing without initialising the router first.
+The first move that touches a net therefore reads an empty table: a VT swap
+or size-up through ``swapMaster``, a pin swap through ``disconnect``, a
+rebuffer through ``getPinGridPositions``. This is a fault in OpenROAD. We
+have not built it from source, so the decision to treat the block as routed
+is inferred from the runs above (one wire fewer and the repair runs), not
+read in the code.
+
+With the router started by hand, repair_timing survives swaps and sizing but
+its rebuffer then finds no global route for the routed nets (RSZ-0074).
+Two more faults were met on the way. Sourcing the SDC on top of the route
+stage's SDC, whose input delays carry reference pins, took signal 11 in
+``ArrivalVisitor::enqueueRefPinInputDelays``. ``repair_timing -sequence``
+with an unknown move name aborts (signal 6) instead of reporting an error.
+
+Workaround in the flow
+----------------------
+
+flow/eco.tcl no longer runs repair_timing on the routed database unless setup
+still fails after the flavour swaps. The swaps are its own: a walk of the
+worst path to every endpoint below the target at the slow corner, and
+``replace_cell`` to the SLVT twin, which keeps every wire. Hold is mended with
+``insert_buffer -load_pins``. Only if setup still fails does it size, with
+``repair_timing -sequence sizeup`` after ``global_route -start_incremental``.
+The design is read without the route stage's SDC, and the committed SDC is
+sourced in the mode that ``MAD_ECO_MODE`` names.
+
+Detailed routing on the routed database
+---------------------------------------
+
+The detailed router raised a second problem. It reads every routed net's
+wires afresh, and on this block its 0th iteration met 980,995 violations on
+them by 30% of the die, at 37 GB on four threads. That happened with the
+route stage's guides left on every net (track assignment then laid all
+613,694 wires out again) and with the guides cleared on the nets that keep
+their wires (79 wires assigned). Both runs were stopped. The ECO of the
+second full pass failed the same way.
+
+The stage now holds every net that keeps its wires as special wiring: its
+shapes are copied into special boxes, its own wire is detached, and it is
+marked special, so that the router takes the metal as fixed and routes only
+the nets that lost their wires. After routing, the special boxes go and each
+net gets its own wire back. Three more problems were met on the way:
+
+* With the swapped and new cells at no pin access and every other cell at
+  the route stage's, the router took signal 11 writing its result back
+  (``Writer::updateDbAccessPoints``, ``dbITerm::setAccessPoint``). The stage
+  clears the pin-access catalogue of every cell first.
+* The router rewrites a special net's wiring, so a held net whose wire was
+  not detached came back with none (0 of 86,458 in one trial).
+* A new net can only be led past a held net's metal, not through it. A hold
+  buffer on ``u_regs.event_sample[3]`` met ``clknet_leaf_6_reg_clk`` on M2,
+  a short that the router kept through its 64 iterations. We tried a second
+  pass that routes the held net again, but neither the route stage's guides
+  of that clock net nor those of an incremental global route reached its
+  pins (DRT-0218 both times), so the stage runs one pass and reports the
+  violation.
+
+The ECO on run 8
+----------------
+
+We ran the stage on run 8's 5_3_fillcell.odb with four threads
+(``NUM_CORES=4``, the ORFS ``run`` target with the flow's environment) from a
+fresh checkout of the repository. It took 15 minutes 59 seconds, 529 s of it
+in detailed routing, with a peak of 10.1 GB. Every figure below is the
+stage's own, on its own extraction and the committed SDC in ``func``, except
+the last three rows, which come from one session for each mode on the
+stage's output and its extraction after routing.
+
+A first run of the same stage gave the same figures, but sign-off's routing
+check then read corner-spacing violations by the thousand (779 on M2, 5,944
+on M3, 1,446 on M4) on wires that the stage had kept. Its extraction had
+dropped the routed database's patch wires from the database in memory, which
+it then wrote: run 8's DEF has 141,121 ``RECT`` patches, that output's none.
+The stage now extracts its SPEF in a session of its own and writes the
+database before its last extraction. The output of the second run has
+141,127 patches (six on the nets that it routed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Setup at the slow corner
+     - -54.7 ps, 38 endpoints, TNS -941.5 ps
+     - +5.1 ps, none failing
+   * - Hold (``func``)
+     - -5.3 ps, 3 endpoints
+     - +5.2 ps (fast), +20.6 ps (slow)
+   * - SLVT share of the logic cells
+     - 1,765 of 86,407 (2.04%)
+     - 1,780 of 86,415 (2.06%)
+   * - Cells swapped, sized, hold buffers added
+     -
+     - 15, 0, 8
+   * - Nets routed again, nets held
+     -
+     - 15, 86,458
+   * - Detailed-route violations
+     -
+     - 1
+   * - Setup and hold, ``msg_off``
+     - -54.7 ps, -5.3 ps
+     - +5.1 ps, +5.2 ps
+   * - Hold, ``scan_shift``
+     - -25.9 ps (slow), -19.1 ps (fast)
+     - +6.9 ps (slow), -2.8 ps (fast)
+
+Thirteen of the fifteen swaps are cells under ``u_msg`` on the paths into the
+lane accumulators of ``u_engine.u_lane1``, and two are placement buffers; the
+first two (``AO33x2``) took setup from -54.7 to -38.4 ps. The hold buffers went on the three failing endpoints
+(``u_regs.event_sample[2]``, ``[3]`` and ``u_regs.cfg_roots[26]``, SI) and on
+five that were under the 5 ps margin, among them three memory inputs
+(``wd_in[22]``). Setup stayed above the target on all of them. The stage's
+log ends::
+
+  [INFO FLW-0965] ECO summary: 15 cells swapped, 0 sized, 8 hold buffers added, 0 taken out, 15 nets routed again, 1 violations after detailed routing, 982 s.
+  [WARNING FLW-0966] ECO: 1 routing violations remain
+
+We ran the flow's final stage (``do-finish``, ``do-gds``) on the output and
+then ``signoff run signoff/nuthatch_mad.toml --only slack,routing,placement``
+with four cores (13 minutes). It ended::
+
+  FAIL  slack        52 of 55 items passed
+  FAIL  routing      3 of 6 items passed
+  SIGNOFF FAIL nuthatch_mad (not signed off): 1 passed; failed: routing, slack
+
+.. list-table:: Sign-off slack on the ECO's output (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - ``func``
+     - +5.1
+     - +107.9
+     - +137.3
+     - +21.2
+     - +14.7
+     - +8.8
+   * - ``msg_off``
+     - +5.1
+     - +154.7
+     - +222.0
+     - +21.2
+     - +14.7
+     - +8.8
+   * - ``scan_shift``
+     - +3,484.9
+     - +3,534.6
+     - +3,564.0
+     - +10.4
+     - -0.7
+     - -2.8
+
+Setup is met in every mode and corner, so the pending row for setup now
+matches nothing and sign-off asks for it to be removed. Hold misses only in
+``scan_shift``, from ``scan_in[11]`` to ``u_regs.cfg_roots[26]`` (SI), under
+the pending row for hold. Routing fails on the M4 spacing at the abutted
+memories (pending) and on the short below.
+
+The remaining violation is a short on M2 at (110.551, 5.886) um between the
+new net ``hold_eco_net_36504`` and ``clknet_leaf_6_reg_clk``, at the D pin of
+``u_regs.event_sample[3]``, whose clock net is held. We compared the metal
+of every net before and after the stage: the 86,458 held nets are unchanged
+once collinear pieces are merged (the wire encoding differs, since a
+detached wire loses its pin references), and only the 15 nets that the ECO
+touched differ.
+
+Hold buffers
+------------
+
+scripts/hold_buffers.tcl counts the hold buffers of a routed database the way
+``mad_trim_hold_buffers`` (flow/mad.tcl) finds them, a BUF cell whose name
+starts with ``hold``, and how many of them carry a path within 50 ps of setup
+(``HOLD_SETUP_WINDOW``) at the slow corner, the only corner it loads. It
+stops when a driver with loads has no parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database, SDC and SPEF
+     - Hold buffers
+     - Within 50 ps of setup
+   * - run 8's 6_final.odb, 6_final.sdc, sign-off's SS.spef
+     - 6,036
+     - 1 (``u_msg/hold31910``, 14.1 ps)
+   * - the ECO's 5_route.odb, 5_route.sdc, its own extraction
+     - 6,044
+     - 1 (the same)
+
+Run 8's SS.spef leaves 1,148 drivers without parasitics, all without loads
+(clock-tree dummy loads and unread memory outputs). Without ``HOLD_SPEF`` the
+script stops with ``HOLD_SPEF must name a file``; with a SPEF that holds only
+the first ten nets of SS.spef it stops with ``86273 drivers with loads lack
+parasitics, _52738_/Y the first`` instead of counting on bare pins.
+
+What failed or was left unchecked
+---------------------------------
+
+* The short above is open. A second pass that routes the held clock net
+  again stopped with DRT-0218 (its guides, from the route stage or from an
+  incremental global route, did not reach its pins), so the stage runs one
+  pass and reports the violation.
+* ``scan_shift`` hold still fails at the fast corner: -2.8 ps at
+  ``u_regs.cfg_roots[26]`` (SI) and -0.9 ps at ``u_regs.s_axil_rvalid``,
+  since the stage times ``func`` alone.
+* The sizing step (``repair_timing -sequence sizeup`` after
+  ``global_route -start_incremental``) was not reached, because the swaps met
+  setup. In that state only the default moves were tried (the trial above,
+  stopped by RSZ-0074 at a rebuffer); ``-sequence sizeup`` alone was not run
+  there.
+* The held nets' wires come back without their pin references in the wire
+  encoding. The extraction after routing read them and gave the same setup
+  as before routing, but no other tool has read them yet.
