@@ -189,3 +189,13 @@ last full sign-off run, written by ``make signoff-full SIGNOFF_ARGS=--record``.
      - 0 (no wire changed)
      - 52.4% of 43,768 um2; 11 cells swapped to SLVT
      - full_pass_6.rst
+   * - full ECO (``MAD_ECO=1``) on run 8's routed database
+     - ae6ed4a (flow of 26500bc)
+     - ECO, final stage and ``signoff run --only slack,routing,placement``
+     - +5.1 at sign-off (-54.7 before)
+     - 0 at sign-off
+     - -2.8 ps at FF in ``scan_shift``, from ``scan_in[11]``
+     -
+     - 1 (an M2 short made by the ECO)
+     - 15 swaps, 8 hold buffers; not used for sign-off
+     - eco_crash/README.rst

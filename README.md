@@ -88,7 +88,7 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 | `make cases` | Regenerates tests/cases |
 | `make flow-place` | Synthesis, floorplan and placement |
 | `make flow-report` | Placed timing, congestion, utilization and the layout picture |
-| `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps (`MAD_ECO=1` adds the ECO stage) |
+| `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps. The ECO stage swaps drivers near the slew limit to their SLVT twins; `MAD_ECO=1` runs the full ECO (flow/eco.tcl) instead |
 | `make signoff` | The flow to GDS on 12 threads (`SIGNOFF_FLOW_THREADS`; results repeat only at a fixed count), then the views, the project's scripts with their faults and `signoff run` in seven parallel groups, and after `signoff run` the clock-slew and estimate-correlation reports. Ends with `signoff: N passed, N failed`. About two hours on a 15-core machine |
 | `make clock-slew`, `make estimate-correlation` | Reports on the sign-off extraction in build/signoff/full: worst clock slew by tree, kind of pin and corner; clock arrivals and wire capacitance of the placement and global-route estimates against the extraction |
 
@@ -103,9 +103,16 @@ Nothing stands in signoff/pending. These points remain:
   margin. The flow's clock correction (a 45 ps `reg_clk` source latency) is
   fitted to two passes' correlation and would need a new fit after a change
   to the tree.
-* The full ECO (flow/eco.tcl, `MAD_ECO=1`) with repair, hold buffers and
-  incremental routing is not part of the signed-off run; its `repair_timing`
-  crashed (signal 11) on the fifth pass's database.
+* The full ECO (flow/eco.tcl, `MAD_ECO=1`) is not part of the signed-off
+  run. On the fifth pass's routed database (runs/eco_crash/README.rst) it met
+  setup (+5.1 ps) with 15 SLVT swaps and 8 hold buffers. It left one M2 short
+  and `scan_shift` hold at -0.7 ps (TT) and -2.8 ps (FF), since it times
+  `func` only. Its sizing step never ran. `repair_timing` on a fully wired
+  database crashes in OpenROAD's global router unless an incremental global
+  route is open.
+* Hold buffers: 6,036 on the fifth pass's final database, 1 within 50 ps of
+  setup (`scripts/hold_buffers.tcl`). No count has been taken on the signed-off
+  pass.
 * The tree's own pins are not judged by sign-off: three leaf buffers in the
   channel between RE1 and RE2 read 93 ps at their inputs at TT, and the
   memory clock pins up to 91.8 ps.
