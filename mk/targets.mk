@@ -87,7 +87,7 @@ residual-latency-fault: $(RESIDUAL_TRACE)
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
 REPORTS_BUILD := $(BUILD)/reports
 
-.PHONY: clock-slew estimate-correlation
+.PHONY: clock-slew estimate-correlation hold-buffers
 
 clock-slew:
 	mkdir -p $(REPORTS_BUILD)
@@ -104,3 +104,12 @@ estimate-correlation:
 	  openroad -no_init -exit -threads $(THREADS) scripts/estimate_correlation.tcl > $(REPORTS_BUILD)/estimate_correlation.log 2>&1 \
 	  || { tail -5 $(REPORTS_BUILD)/estimate_correlation.log; exit 1; }
 	grep '^CORR' $(REPORTS_BUILD)/estimate_correlation.log
+
+# Hold buffers left at sign-off, and those on paths within 50 ps of setup at SS
+hold-buffers:
+	mkdir -p $(REPORTS_BUILD)
+	HOLD_ODB=$(abspath $(FINAL_ODB)) HOLD_SDC=$(abspath $(FINAL_DIR))/6_final.sdc \
+	  HOLD_SPEF=$(abspath $(SIGNOFF_OUT))/parasitics/SS.spef HOLD_LIBS='$(VIEWS_SLOW_LIBS)' \
+	  openroad -no_init -exit -threads $(THREADS) scripts/hold_buffers.tcl > $(REPORTS_BUILD)/hold_buffers.log 2>&1 \
+	  || { tail -5 $(REPORTS_BUILD)/hold_buffers.log; exit 1; }
+	grep 'FLW-0970' $(REPORTS_BUILD)/hold_buffers.log
