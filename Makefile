@@ -106,7 +106,7 @@ SIGNOFF_GROUP_scan   := scan-sim scan-sim-fault
 SIGNOFF_GROUP_reset  := fourstate-sim fourstate-sim-fault
 SIGNOFF_GROUP_power  := powerdown-sim
 SIGNOFF_GROUP_powerfault := powerdown-sim-fault
-SIGNOFF_GROUP_signoff := signoff-full clock-slew estimate-correlation hold-buffers
+SIGNOFF_GROUP_signoff := signoff-full clock-slew estimate-correlation hold-buffers views-read views-read-fault
 SIGNOFF_GROUPS := views checks scan reset power powerfault signoff
 
 # Results repeat exactly only at a fixed thread count.
@@ -158,4 +158,4 @@ layout-picture:
 .PHONY: signoff signoff-full floorplan-final domain-final layout-picture
 
 -include flow/flow.mk
--include mk/scan.mk mk/netsim.mk mk/targets.mk mk/grid.mk mk/views.mk
+-include mk/scan.mk mk/netsim.mk mk/targets.mk mk/grid.mk mk/views.mk mk/views_read.mk

@@ -30,7 +30,10 @@ set_domain_supply_net PD_MSG -primary_power_net VDD_MSG -primary_ground_net VSS
 set_isolation iso_u_iso -domain PD_MSG -applies_to outputs \
   -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
   -isolation_signal pwr_iso_en -isolation_sense high -location parent
-use_interface_cell u_iso -domain PD_MSG -strategy iso_u_iso -lib_cells {AND2x2_ASAP7_75t_R}
+# A clamp may be swapped to another flavour of the same gate on the routed
+# database, since the swap keeps its pins and wires
+use_interface_cell u_iso -domain PD_MSG -strategy iso_u_iso \
+  -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL}
 
 # No level shifters or switches: VDD_MSG is switched off chip at the voltage of VDD
 set_level_shifter no_shift_msg -domain PD_MSG -applies_to both -no_shift

@@ -1,0 +1,113 @@
+Nuthatch-MAD 1.0
+================
+
+Nuthatch-MAD 1.0 is the MsgA detector block, hardened flat in ASAP7 at
+983.04 MHz, with the switched VDD_MSG domain. It is released at commit
+RELEASE_COMMIT. The RTL is the frozen one of 2e3afaf with one later change
+(ae6ed4a, the ``m_axis_tlast`` reset).
+
+Views
+-----
+
+The views are those of the integration notes ("Hand-off views"): GDS,
+abstract LEF, netlist with and without the physical-only cells, Liberty and
+SPEF at the slow and fast corners, the SDC of each mode (``func``,
+``msg_off`` and ``scan_shift``) and the UPF.
+
+To build them, link ``build/`` to a folder outside the checkout and run:
+
+* ``make signoff``: the flow to GDS on 12 threads, the views, the project's
+  checks with their faults and ``signoff run``. It ends with ``signoff: N
+  passed, N failed`` and takes about two hours on a 15-core machine.
+* ``make views``: the views alone, from the routed database in ``build/``.
+  ``make views-check`` and ``make views-read`` then read them back.
+
+Figures
+-------
+
+The figures are those of the signed-off sixth full pass (run 9, the layout of
+e3c442b with the ECO of ba3d6a0). Its ``signoff run`` ended "SIGNOFF PASS
+nuthatch_mad: 27 passed", and ``make signoff`` "signoff: 21 passed, 0
+failed".
+
+.. list-table:: Main sign-off figures, run 9
+   :header-rows: 1
+
+   * - Item
+     - Limit
+     - Run 9
+   * - Setup at SS, ``func`` and ``msg_off``
+     - 0 ps
+     - +18.9 ps
+   * - Hold at SS, TT and FF, every mode
+     - 0 ps
+     - +12.8, +7.1 and +1.2 ps
+   * - Port-register skew at SS
+     - 50.9 ps
+     - 48.6 ps
+   * - Clock slew at the registers, TT
+     - 60 ps
+     - 46.9 ps
+   * - Data slew at SS
+     - 320 ps
+     - 285.7 ps
+   * - Static IR drop, VDD, VDD_MSG and VSS
+     - 2.4%
+     - 1.69%, 2.20% and 2.15%
+   * - Power in the peak-workload window
+     -
+     - 114.2 mW
+   * - Occasion cycles, full workload
+     - 491,520
+     - 340,782
+   * - Outline
+     - 1.5:1, 45,640 um2
+     - 261.63 x 174.42 um, 45,634 um2
+   * - Utilization, cells and macros
+     - 53%
+     - 52.4%
+   * - SLVT share
+     - 32%
+     - 5.43%
+   * - Routing rule violations
+     - 0
+     - 0
+   * - DRC and LVS
+     - no error beyond a stock block's
+     - pass
+   * - Scan shift, 16 chains
+     - every bit
+     - 0 wrong
+
+Known issues
+------------
+
+* No single ``make signoff`` from an empty build folder has run the released
+  commit end to end yet. Run 9 ran e3c442b from a clean checkout and then
+  the ECO stage and everything after it on ba3d6a0.
+* Hold at FF keeps 1.2 ps (``scan_in[6]`` into a core chain) and port skew
+  48.6 ps of 50.9 ps, so neither has margin. Both rest on the flow's 45 ps
+  ``reg_clk`` source latency, which corrects the placement and global-route
+  estimates that put ``reg_clk`` 46 to 54 ps early against the extraction.
+  The correction was fitted to two passes and needs a new fit after any
+  change to the clock tree.
+* Three leaf buffers of ``core_clk`` read 93 ps of slew at their inputs at
+  TT, and the memory clock pins up to 91.8 ps. The leaves sit in the channel
+  between RE1 and RE2, about 100 um from the BUFx8 that drives them. Sign-off
+  judges only the register clock pins, and the tree builder's settings have
+  not been changed for these.
+* The memories are the kit's fakeram views with a typical corner only, so
+  their timing and power are estimates. Their 10% derate and the block's
+  5% derate are not carried in the Liberty models, and the chip's analysis
+  must apply them.
+* ASAP7 has one set of extraction rules, so the slow and fast SPEF files hold
+  the same values.
+* The full ECO (``MAD_ECO=1``) is not part of the released flow. On the fifth
+  pass's routed database it met setup but left one M2 short and
+  ``scan_shift`` hold at -2.8 ps at FF, because it times ``func`` only.
+* Eight mutants of the sign-off's draw survive. Five are proved equivalent.
+  For two (95 and 100) one whole-block rule each stays undecided, and one
+  (96) has no proof. A lockstep bench of 80 million cycles each found no
+  difference at the ports.
+* The power-down fault run names no net after "the first of them" in its
+  failure message.

@@ -89,8 +89,10 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 | `make flow-place` | Synthesis, floorplan and placement |
 | `make flow-report` | Placed timing, congestion, utilization and the layout picture |
 | `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps. The ECO stage swaps drivers near the slew limit to their SLVT twins; `MAD_ECO=1` runs the full ECO (flow/eco.tcl) instead |
-| `make signoff` | The flow to GDS on 12 threads (`SIGNOFF_FLOW_THREADS`; results repeat only at a fixed count), then the views, the project's scripts with their faults and `signoff run` in seven parallel groups, and after `signoff run` the clock-slew and estimate-correlation reports. Ends with `signoff: N passed, N failed`. About two hours on a 15-core machine |
-| `make clock-slew`, `make estimate-correlation` | Reports on the sign-off extraction in build/signoff/full: worst clock slew by tree, kind of pin and corner; clock arrivals and wire capacitance of the placement and global-route estimates against the extraction |
+| `make signoff` | The flow to GDS on 12 threads (`SIGNOFF_FLOW_THREADS`; results repeat only at a fixed count), then the views with their checks, the project's scripts with their faults and `signoff run` in seven parallel groups, and after `signoff run` the clock-slew, estimate-correlation and hold-buffer reports and the read-back of the views. Ends with `signoff: N passed, N failed`. About two hours on a 15-core machine |
+| `make clock-slew`, `make estimate-correlation`, `make hold-buffers` | Reports on the sign-off extraction in build/signoff/full: worst clock slew by tree, kind of pin and corner; clock arrivals and wire capacitance of the placement and global-route estimates against the extraction; hold buffers left and those within 50 ps of setup at SS |
+| `make views` | The hand-off views from the routed database into build/views (doc/integration.rst, "Hand-off views") |
+| `make views-check`, `make views-read` | The views read back: the abstract and GDS against the M7 bands, the bumps and the outline; the Liberty models against the block's own timing, the netlist, SPEF and mode SDCs in OpenSTA, and the UPF against the clamp rule. `views-check-fault` and `views-read-fault` show each check failing on bad views |
 
 ## Open
 
