@@ -125,12 +125,13 @@ export MAD_ECO_HOLD_KEEP ?= 25
 export MAD_ECO_SLEW_MARGIN ?= 10
 # Mode of the SDC that the ECO times (constraints/MODE.sdc)
 export MAD_ECO_MODE ?= func
-# Flavour swaps go on until setup at the slow corner has this slack (ps), and
-# stop once SLVT makes up this share (%) of the logic cells
-export MAD_ECO_SETUP_TARGET ?= 5
-export MAD_ECO_SLVT_LIMIT ?= 5
+# Flavour swaps and sizing go on until setup at the slow corner has this
+# slack (ps), and swaps stop once SLVT makes up this share (%) of the logic
+# cells. The signed-off layout already has 5.4% SLVT before the ECO.
+export MAD_ECO_SETUP_TARGET ?= 25
+export MAD_ECO_SLVT_LIMIT ?= 6
 # Hold slack (ps) that swaps keep and that delay buffers restore, with the cell
-export MAD_ECO_HOLD_MARGIN ?= 5
+export MAD_ECO_HOLD_MARGIN ?= 8
 export MAD_ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 # Available memory (GB) that detailed routing waits for
 export MAD_ECO_ROUTE_MEMORY ?= 20

@@ -37,6 +37,37 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 source $::env(MAD_ROOT)/constraints/$::env(MAD_ECO_MODE).sdc
 set_propagated_clock [all_clocks]
+
+# SHIFT PORTS
+# The three modes cannot share a session. With scan_shift's SDC read as a
+# second mode the timer aborts (ORD-2018 in enqueueRefPinInputDelays). func
+# holds every hold check of msg_off, which only adds case analysis, and of
+# scan_shift apart from the ports. In shift, scan_en held high only removes
+# paths, and the one clock rises at 0 with the same 10 ps hold uncertainty as
+# both functional clocks. Its ports, though, count from the mean arrival over
+# the registers of both trees, which lies between the two clocks' own means,
+# so each port is held against the other clock's mean as well.
+if {[llength [get_clocks -quiet {core_clk reg_clk}]] == 2} {
+  set register_ports {s_axil_* irq reg_rst_n scan_in\[11\] scan_out\[11\]}
+  set core_reference [at_mean_arrival core_clk]
+  set register_reference [at_mean_arrival reg_clk]
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {$name in {core_clk reg_clk scan_en}} continue
+    set reference $register_reference
+    foreach pattern $register_ports {
+      if {[string match $pattern $name]} {
+        set reference $core_reference
+      }
+    }
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay -add_delay {*}$reference -min 0 $port
+    } else {
+      set_output_delay -add_delay {*}$reference -min 0 $port
+    }
+  }
+  utl::info FLW 949 "ECO: every port held against the mean arrival of both clocks, as scan_shift counts from their common mean."
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -200,6 +231,45 @@ for {set round 1} {$round <= 40} {incr round} {
   if {$accepted == 0} break
 }
 utl::info FLW 954 "ECO: [llength $swapped] cells swapped to SLVT."
+
+# SLEW
+# This stage replaces the default one, so it makes the same slew swaps. The
+# drivers of every pin over the Liberty limit of 320 ps less
+# MAD_ECO_SLEW_MARGIN percent take their SLVT twin, which keeps every wire.
+# On the sixth pass three far loads of u_ingress re_wr_data nets read 324 ps
+# at sign-off without them. These swaps mend an electrical rule, so the SLVT
+# limit does not stop them.
+set slew_limit [expr {320.0 * (1.0 - $::env(MAD_ECO_SLEW_MARGIN) / 100.0)}]
+set_max_transition $slew_limit [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators -digits 4}
+set slew_drivers [dict create]
+foreach line [split $text \n] {
+  if {[llength $line] != 5 || [lindex $line end] ne "(VIOLATED)"} continue
+  set pin [get_pins -quiet [lindex $line 0]]
+  if {$pin eq ""} {
+    utl::error FLW 994 "ECO: pin [lindex $line 0] of the slew report not found."
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    dict set slew_drivers [get_full_name [$driver instance]] [$driver instance]
+  }
+}
+set slew_swaps 0
+dict for {name cell} $slew_drivers {
+  set inst [sta::sta_to_db_inst $cell]
+  set old [[$inst getMaster] getName]
+  set new [mad_eco_twin $inst]
+  if {$new eq ""} {
+    utl::warn FLW 995 "ECO: $name ($old) drives a pin near the slew limit and has no SLVT twin."
+    continue
+  }
+  replace_cell $cell $new
+  incr slew_swaps
+  incr slvt_cells
+  utl::info FLW 996 "ECO slew swap $name $old -> $new."
+}
+set_max_transition 320 [current_design]
+utl::info FLW 997 [format "ECO: %d drivers of pins over %.0f ps swapped to SLVT, %d pins over 320 ps left." \
+  $slew_swaps $slew_limit [sta::max_slew_violation_count]]
 mad_eco_timing "after the swaps"
 mad_eco_slvt_share "after the swaps"
 
@@ -230,17 +300,23 @@ set trimmed [mad_trim_hold_buffers $::env(MAD_ECO_SETUP_MARGIN) $::env(MAD_ECO_H
 # (signal 11) at its first move unless the global router was started in this
 # session (global_route -start_incremental above); even then its buffering
 # stops with RSZ-0074, since a routed net has no global route here. Only the
-# size-up move is asked for.
+# size-up move is asked for. This session reads no dont-use list of its own,
+# so the flow's is set here, and SLVT is freed only below its share limit.
 set sized 0
-if {[mad_eco_ps [sta::worst_slack_cmd max]] < 0} {
-  unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-  repair_timing -setup -setup_margin 0 -sequence sizeup -skip_gate_cloning -verbose
+if {[mad_eco_ps [sta::worst_slack_cmd max]] < $setup_target} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  if {100.0 * $slvt_cells / $logic_cells < $slvt_limit} {
+    unset_dont_use [get_lib_cells */*_ASAP7_75t_SL]
+  }
+  repair_timing -setup -setup_margin $setup_target -sequence sizeup -skip_gate_cloning -verbose
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
       incr sized
+      utl::info FLW 968 "ECO: $name sized from [lindex [dict get $before $name] 0] to [[$inst getMaster] getName]."
     }
   }
+  mad_eco_timing "after sizing"
 }
 utl::info FLW 955 "ECO: $sized cells sized."
 
@@ -250,6 +326,7 @@ utl::info FLW 955 "ECO: $sized cells sized."
 # below the target comes out again.
 set hold_cell $::env(MAD_ECO_HOLD_CELL)
 set hold_buffers {}
+set hold_targets [dict create]
 set hold_refused [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set endpoints {}
@@ -278,6 +355,7 @@ for {set round 0} {$round < 3} {incr round} {
       continue
     }
     lappend hold_buffers $made_name
+    dict set hold_targets $made_name [list $x $y]
     incr inserted
     utl::info FLW 957 [format "ECO: hold buffer %s at %s (hold %.1f ps before)." $made_name $pin_name $hold]
   }
@@ -285,40 +363,359 @@ for {set round 0} {$round < 3} {incr round} {
 }
 utl::info FLW 958 "ECO: [llength $hold_buffers] hold buffers added, $trimmed hold buffers taken out."
 
+# FENCE MEMBERS
+mad_fence_buffers 0
+
+# SITES FOR NEW AND RESIZED CELLS
+# The router finds pin access afresh for every cell and takes no account of
+# held wires when it does. On the fifth pass a hold buffer was legalised with
+# its output pin under a held clock net's M2 wire and via, its one access
+# point on that track, and the router could not move the held metal (an M2
+# short through 64 iterations). Each hold buffer therefore goes to the
+# nearest free site, within 3 um and 3 rows of its load pin and on its own
+# side of the fence, whose pins have no held M1 or M2 metal, nor a via on
+# either, within one M2 pitch. Where every such site has some, the site whose
+# metal belongs to signal nets alone is taken, and those nets are routed
+# again below.
+proc mad_eco_reach {box margin} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+}
+
+# Held M1 and M2 metal within the boxes (dbu), as {net clock x0 y0 x1 y1}.
+# Only nets whose pins come within 2 um of a box are read.
+proc mad_eco_metal {boxes skip} {
+  set found {}
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach net [[mad_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
+    set reach [mad_eco_reach [mad_rect [$net getTermBBox]] [mad_dbu 2.0]]
+    set near {}
+    foreach box $boxes {
+      if {[mad_overlap $reach $box] > 0} {
+        lappend near $box
+      }
+    }
+    if {$near eq {}} continue
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+        }
+        if {$layer ni {M1 M2}} continue
+        set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        foreach box $near {
+          if {[mad_overlap $rect $box] > 0} {
+            lappend found [list [$net getName] $clock {*}$rect]
+            break
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Held nets with metal within one M2 pitch of a pin box, net -> clock flag
+proc mad_eco_conflicts {pins metal} {
+  set pitch [[[[ord::get_db] getTech] findLayer M2] getPitch]
+  set found [dict create]
+  foreach pin $pins {
+    set halo [mad_eco_reach $pin $pitch]
+    foreach shape $metal {
+      lassign $shape net clock
+      if {[mad_overlap [lrange $shape 2 5] $halo] > 0} {
+        dict set found $net $clock
+      }
+    }
+  }
+  return $found
+}
+
+proc mad_eco_pin_box {box orient x y width height} {
+  lassign $box bx0 by0 bx1 by1
+  switch $orient {
+    R0 {return [list [expr {$x + $bx0}] [expr {$y + $by0}] [expr {$x + $bx1}] [expr {$y + $by1}]]}
+    MX {return [list [expr {$x + $bx0}] [expr {$y + $height - $by1}] [expr {$x + $bx1}] [expr {$y + $height - $by0}]]}
+    MY {return [list [expr {$x + $width - $bx1}] [expr {$y + $by0}] [expr {$x + $width - $bx0}] [expr {$y + $by1}]]}
+    default {return [list [expr {$x + $width - $bx1}] [expr {$y + $height - $by1}] [expr {$x + $width - $bx0}] [expr {$y + $height - $by0}]]}
+  }
+}
+
+proc mad_eco_signal_boxes {inst} {
+  set boxes {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+      lappend boxes [mad_rect [$iterm getBBox]]
+    }
+  }
+  return $boxes
+}
+
+# The free site nearest to target within window, on the cell's own side of
+# the fence, whose pins meet no held metal, or else the one that meets the
+# fewest held nets when all of them are signal nets. Returns {x y orient
+# nets}, or nothing when every free site meets a clock net.
+proc mad_eco_clear_site {inst target window metal occupied} {
+  set block [mad_block]
+  set master [$inst getMaster]
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL"} {
+      lappend pins [mad_rect [$mterm getBBox]]
+    }
+  }
+  set fence {}
+  foreach um [mad_fence_box] {
+    lappend fence [mad_dbu $um]
+  }
+  set fence_clear [mad_eco_reach $fence [mad_dbu $::env(MAD_FENCE_GAP)]]
+  set inside [expr {[$inst getGroup] eq [mad_fence_group]}]
+  lassign $window wx0 wy0 wx1 wy1
+  lassign $target tx ty
+  set near_cells {}
+  foreach box $occupied {
+    if {[mad_overlap $box $window] > 0} {
+      lappend near_cells $box
+    }
+  }
+  set near_metal {}
+  foreach shape $metal {
+    if {[mad_overlap [lrange $shape 2 5] [mad_eco_reach $window [mad_dbu 0.1]]] > 0} {
+      lappend near_metal $shape
+    }
+  }
+
+  set clean {}
+  set fallback {}
+  foreach row [$block getRows] {
+    lassign [mad_rect [$row getBBox]] rx0 ry0 rx1 ry1
+    if {$ry0 < $wy0 || $ry1 > $wy1 || $rx1 <= $wx0 || $rx0 >= $wx1 || $ry1 - $ry0 != $height} continue
+    set site_width [[$row getSite] getWidth]
+    set orient [$row getOrient]
+    set x [expr {$rx0 + max(0, int(ceil(double($wx0 - $rx0) / $site_width))) * $site_width}]
+    for {} {$x + $width <= min($rx1, $wx1)} {incr x $site_width} {
+      set box [list $x $ry0 [expr {$x + $width}] $ry1]
+      if {$inside ? ![mad_inside $box $fence] : [mad_overlap $box $fence_clear] > 0} continue
+      set free 1
+      foreach other $near_cells {
+        if {[mad_overlap $box $other] > 0} {
+          set free 0
+          break
+        }
+      }
+      if {!$free} continue
+      set placed_pins {}
+      foreach pin $pins {
+        lappend placed_pins [mad_eco_pin_box $pin $orient $x $ry0 $width $height]
+      }
+      set conflicts [mad_eco_conflicts $placed_pins $near_metal]
+      set distance [expr {abs($x + $width / 2 - $tx) + abs($ry0 + $height / 2 - $ty)}]
+      set count [dict size $conflicts]
+      if {$count == 0} {
+        if {$clean eq {} || $distance < [lindex $clean 0]} {
+          set clean [list $distance $x $ry0 $orient {}]
+        }
+      } elseif {[lsearch -exact [dict values $conflicts] 1] < 0} {
+        if {$fallback eq {} || $count < [lindex $fallback 0]
+            || ($count == [lindex $fallback 0] && $distance < [lindex $fallback 1])} {
+          set fallback [list $count $distance $x $ry0 $orient [dict keys $conflicts]]
+        }
+      }
+    }
+  }
+  if {$clean ne {}} {
+    return [lrange $clean 1 end]
+  }
+  if {$fallback ne {}} {
+    return [lrange $fallback 2 end]
+  }
+  return {}
+}
+
+proc mad_eco_occupied {windows skip} {
+  set occupied {}
+  foreach inst [[mad_block] getInsts] {
+    if {[dict exists $skip [$inst getName]] || ![$inst isPlaced]} continue
+    set box [mad_rect [$inst getBBox]]
+    foreach window $windows {
+      if {[mad_overlap $box $window] > 0} {
+        lappend occupied $box
+        break
+      }
+    }
+  }
+  return $occupied
+}
+
+proc mad_eco_window {x y} {
+  set row_height [[[lindex [[mad_block] getRows] 0] getSite] getHeight]
+  set reach_x [mad_dbu 3.0]
+  set reach_y [expr {4 * $row_height}]
+  return [list [expr {$x - $reach_x}] [expr {$y - $reach_y}] [expr {$x + $reach_x}] [expr {$y + $reach_y}]]
+}
+
+proc mad_eco_move {inst site} {
+  lassign $site x y orient
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set master [$inst getMaster]
+  return [list $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]]
+}
+
+# A resized cell is sited the same way around its old centre, since the
+# legaliser, with every neighbour locked, moved a resized inverter 5.1 um on
+# the first trial and took most of the sizing's gain with it.
+set targets $hold_targets
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lassign [mad_rect [$inst getBBox]] x0 y0 x1 y1
+    dict set targets $name [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+  }
+}
+set windows [dict create]
+set skip [dict merge $::touched_nets]
+dict for {name target} $targets {
+  set inst [$block findInst $name]
+  dict set windows $name [mad_eco_window {*}$target]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      dict set skip [[$iterm getNet] getName] 1
+    }
+  }
+}
+set metal [mad_eco_metal [dict values $windows] $skip]
+set occupied [mad_eco_occupied [dict values $windows] $targets]
+set sited 0
+dict for {name target} $targets {
+  set inst [$block findInst $name]
+  set site [mad_eco_clear_site $inst $target [dict get $windows $name] $metal $occupied]
+  if {$site eq {}} {
+    utl::warn FLW 987 "ECO: every free site near $name meets held clock metal, so it is left to the legaliser."
+    continue
+  }
+  lappend occupied [mad_eco_move $inst $site]
+  lassign $site x y orient nets
+  if {$nets eq {}} {
+    incr sited
+    utl::info FLW 986 "ECO: $name placed at ([mad_um $x], [mad_um $y]), clear of held metal."
+  } else {
+    utl::warn FLW 987 "ECO: no clear site for $name, placed at ([mad_um $x], [mad_um $y]) by held signal nets [join $nets {, }]."
+  }
+}
+
 # LEGALISATION
 # Only new and resized cells may move: every other cell is locked around the
 # detailed placer and gets its own status back after it.
-mad_fence_buffers 0
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    if {[$inst getPlacementStatus] in {PLACED FIRM}} {
-      lappend locked [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus LOCKED
+proc mad_eco_legalise {before} {
+  set changed {}
+  set locked {}
+  foreach inst [[mad_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      if {[$inst getPlacementStatus] in {PLACED FIRM}} {
+        lappend locked [list $inst [$inst getPlacementStatus]]
+        $inst setPlacementStatus LOCKED
+      }
+      continue
     }
-    continue
+    lappend changed $inst
   }
-  lappend changed $inst
+  detailed_placement
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
+  }
+  if {[catch {check_placement -verbose} violations] || ($violations ne "" && $violations != 0)} {
+    error "the ECO legalisation left placement violations: $violations"
+  }
+  return $changed
 }
-detailed_placement
-foreach entry $locked {
-  lassign $entry inst status
-  $inst setPlacementStatus $status
+set changed [mad_eco_legalise $before]
+
+# HELD METAL AT CHANGED CELLS
+# The legaliser can still put a new or resized cell's pin by held metal. A
+# cell by a held clock net moves to a clear site and is legalised again, at
+# most three times. A held signal net there is routed again instead. The
+# global router routes only nets that its callbacks have marked, so one pin
+# of each such net is taken off the net and put back.
+proc mad_eco_changed_metal {changed} {
+  set boxes {}
+  foreach inst $changed {
+    mad_eco_touch $inst
+    foreach pin [mad_eco_signal_boxes $inst] {
+      lappend boxes [mad_eco_reach $pin [mad_dbu 0.1]]
+    }
+  }
+  return [mad_eco_metal $boxes $::touched_nets]
 }
-if {[catch {check_placement -verbose} violations] || ($violations ne "" && $violations != 0)} {
-  error "the ECO legalisation left placement violations: $violations"
+
+set metal [mad_eco_changed_metal $changed]
+for {set round 0} {$round < 3} {incr round} {
+  set moved 0
+  foreach inst $changed {
+    set conflicts [mad_eco_conflicts [mad_eco_signal_boxes $inst] $metal]
+    if {[lsearch -exact [dict values $conflicts] 1] < 0} continue
+    lassign [mad_rect [$inst getBBox]] x0 y0 x1 y1
+    set target [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+    set window [mad_eco_window {*}$target]
+    set skip [dict create [$inst getName] 1]
+    set site [mad_eco_clear_site $inst $target $window [mad_eco_metal [list $window] $::touched_nets] \
+      [mad_eco_occupied [list $window] $skip]]
+    if {$site eq {}} continue
+    mad_eco_move $inst $site
+    incr moved
+    utl::info FLW 993 "ECO: [$inst getName] moved off held clock metal to ([mad_um [lindex $site 0]], [mad_um [lindex $site 1]])."
+  }
+  if {$moved == 0} break
+  set changed [mad_eco_legalise $before]
+  set metal [mad_eco_changed_metal $changed]
 }
 mad_check_clamps
+
+set conflicts [dict create]
+foreach inst $changed {
+  dict for {name clock} [mad_eco_conflicts [mad_eco_signal_boxes $inst] $metal] {
+    dict set conflicts $name [list $clock [$inst getName]]
+  }
+}
+set released {}
+dict for {name conflict} $conflicts {
+  lassign $conflict clock cell
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  if {$clock || [llength $iterms] == 0} {
+    utl::warn FLW 989 "ECO: held net $name has metal at a pin of $cell and stays."
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  $iterm connect $net
+  dict set ::touched_nets $name 1
+  lappend released $name
+}
+utl::info FLW 988 "ECO: [llength $released] held signal nets at the pins of changed cells routed again: [join $released {, }]."
 
 # WIRES
 # Every net on a new, resized or moved cell, and every net that a removed
 # buffer left, loses its wires and is routed again; all other wires stay.
-foreach inst $changed {
-  mad_eco_touch $inst
-}
 set rerouted 0
 dict for {name _} $::touched_nets {
   set net [$block findNet $name]
@@ -485,11 +882,71 @@ foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
 mad_eco_timing after
+utl::info FLW 998 "ECO after: [sta::max_slew_violation_count] pins over the slew limit."
 report_checks -path_delay max -group_path_count 10 -format end
 report_checks -path_delay min -group_path_count 10 -format end
 mad_eco_slvt_share after
-utl::info FLW 965 [format "ECO summary: %d cells swapped, %d sized, %d hold buffers added, %d taken out, %d nets routed again, %d violations after detailed routing, %d s." \
-  [llength $swapped] $sized [llength $hold_buffers] $trimmed $rerouted $drc_count [expr {[clock seconds] - $eco_start}]]
+
+# EVERY MODE
+# Each mode is timed on the output in a session of its own, since one
+# session cannot hold them all. A mode whose session fails or reports no
+# slack counts as failing.
+set mode_template {
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db @ODB@
+foreach corner {slow fast} {
+  read_spef -corner $corner @SPEF@
+}
+set ::clock_tree_built 1
+source @SDC@
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner @SPEF@
+}
+foreach corner {slow fast} {
+  set line "ECO MODE @MODE@ $corner"
+  foreach side {max min} {
+    set path_end [lindex [find_timing_paths -scenes $corner -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+    append line " [sta::time_sta_ui [$path_end slack]] [get_full_name [$path_end pin]]"
+  }
+  puts $line
+}
+}
+set mode_failures {}
+foreach mode {func msg_off scan_shift} {
+  set mode_script $::env(OBJECTS_DIR)/5_4_eco_$mode.tcl
+  set mode_log $::env(LOG_DIR)/5_4_eco_$mode.log
+  set file [open $mode_script w]
+  puts $file [string map [list @ODB@ $::env(RESULTS_DIR)/5_route.odb @SPEF@ $spef \
+    @SDC@ $::env(MAD_ROOT)/constraints/$mode.sdc @MODE@ $mode] $mode_template]
+  close $file
+  set found 0
+  if {[catch {exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) $mode_script > $mode_log 2>@1} message]} {
+    utl::warn FLW 991 "ECO: the $mode session failed ($mode_log): [lindex [split $message \n] 0]"
+  }
+  set file [open $mode_log]
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] ne "ECO" || [lindex $line 1] ne "MODE" || [llength $line] != 8} continue
+    lassign $line - - - corner setup setup_pin hold hold_pin
+    incr found
+    utl::info FLW 990 [format "ECO %s %s: setup %.1f ps at %s, hold %.1f ps at %s." $mode $corner $setup $setup_pin $hold $hold_pin]
+    if {$setup < 0 || $hold < 0} {
+      lappend mode_failures "$mode $corner"
+    }
+  }
+  close $file
+  if {$found != 2} {
+    lappend mode_failures "$mode unread"
+  }
+}
+if {[llength $mode_failures] > 0} {
+  utl::warn FLW 992 "ECO: negative or unread slack in [join $mode_failures {, }]."
+}
+
+utl::info FLW 965 [format "ECO summary: %d cells swapped for setup and %d for slew, %d sized, %d hold buffers added, %d taken out, %d new or resized cells on clear sites, %d held nets routed again, %d nets routed again in all, %d violations after detailed routing, %d modes and corners failing, %d s." \
+  [llength $swapped] $slew_swaps $sized [llength $hold_buffers] $trimmed $sited [llength $released] $rerouted $drc_count \
+  [llength $mode_failures] [expr {[clock seconds] - $eco_start}]]
 if {$drc_count > 0} {
   utl::warn FLW 966 "ECO: $drc_count routing violations remain ($drc_report)."
 }

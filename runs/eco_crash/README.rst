@@ -5,8 +5,9 @@ The ECO stage (flow/eco.tcl) works on the routed database of a full pass,
 5_3_fillcell.odb, and writes 5_route.odb. On the routed database of the fifth
 full pass (run 8) its ``repair_timing -setup`` took signal 11 at its first
 move, with and without ``-skip_buffer_removal``, so the stage was left off.
-This record holds the reduction of that crash and the run of the rewritten
-stage on the same database. Every run here used OpenROAD 26Q2 as installed
+This record holds the reduction of that crash, the run of the rewritten
+stage on the same database, and a later round on the routed database of the
+sixth full pass (run 9). Every run here used OpenROAD 26Q2 as installed
 for the flow.
 
 Reproduction
@@ -320,3 +321,245 @@ What failed or was left unchecked
 * The held nets' wires come back without their pin references in the wire
   encoding. The extraction after routing read them and gave the same setup
   as before routing, but no other tool has read them yet.
+
+The ECO on run 9
+----------------
+
+Run 9 signs off without the full stage (setup +18.9 ps at SS, hold +1.2 ps
+at FF). We ran the stage on its 5_3_fillcell.odb with targets that make every
+step act, to mend the two faults of the run on run 8 and to run the sizing
+step for the first time. Each setting that differs from config.mk was given
+on the make command line. After each run we ran the flow's final stage
+(``do-finish``, ``do-gds``), ``make floorplan-final domain-final`` and
+``signoff run signoff/nuthatch_mad.toml --only
+slack,routing,placement,electrical`` with four cores.
+
+Hold in every mode
+~~~~~~~~~~~~~~~~~~
+
+The stage timed ``func`` alone, and the ``scan_shift`` miss came from a port.
+In shift every port counts from the mean clock arrival over the registers of
+both trees, in ``func`` from its own clock's mean. One session cannot hold
+the three modes. With each mode's SDC read into a mode of its own
+(``define_scene -mode``), ``func`` and ``msg_off`` were read, but the timer
+aborted as soon as ``scan_shift`` and another mode were both read, in either
+order::
+
+  [ERROR ORD-2018] Pin is not ITerm or BTerm or modITerm.
+  10# sta::dbNetwork::vertexId(sta::Pin const*) const
+  12# sta::ArrivalVisitor::enqueueRefPinInputDelays(sta::Pin const*, sta::Sdc const*)
+
+``func`` covers every hold check of the other two modes except at the ports.
+``msg_off`` only adds case analysis. In ``scan_shift``, ``scan_en`` held high
+only removes paths (``func`` leaves it free, so the scan inputs are timed
+there too), the one clock rises at 0 like both functional clocks, and the
+hold uncertainty is 10 ps in every mode. The mean over both trees lies
+between the two clocks' own means, which on run 9 are 357.7 ps (``core_clk``)
+and 368.9 ps (``reg_clk``) at SS, and 213.1 and 213.9 ps at FF. The stage
+therefore times ``func`` and holds every port against the other clock's mean
+as well (``-add_delay -min 0`` to the register that ``at_mean_arrival``
+names), which bounds the shift budget from both sides. ``at_mean_arrival``
+names the register nearest the mean rather than the mean, so the bound holds
+to within that difference. On run 9's 6_final.odb with sign-off's extraction
+the extra budgets lowered the worst hold from a register-port input at FF
+from 13.6 to 12.0 ps, and the worst hold of the block stayed at 1.6 ps. The bounds are ``-min`` delays, so setup is still
+timed in ``func`` alone, which covers ``msg_off``. ``scan_shift`` has 3.5 ns
+of setup slack on a 10 ns clock.
+
+After routing, the stage times each mode on its own output and extraction in
+a session of its own and warns if a slack is negative or missing (FLW-0990,
+FLW-0992).
+
+Pin access by held metal
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the metal around the short in the output of the run on run 8. The
+hold buffer ``hold_eco_36517`` had been legalised in the row above the flop,
+at (110.376, 5.670) um, and the router gave its output pin one access point,
+on the M2 track at y = 5.895 um. The held clock net ``clknet_leaf_6_reg_clk``
+already ran on that track over the pin, with a via at x = 110.565 um, in the
+route stage's database::
+
+  wire clknet_leaf_6_reg_clk M2 110.556 5.886 110.754 5.904
+  wire clknet_leaf_6_reg_clk via:VIA23 110.551 5.881 110.579 5.909
+  wire hold_eco_net_36504 via:VIA12 110.551 5.884 110.579 5.906
+
+The router works out pin access for every cell before it routes. An access
+point under held metal shows that it took no account of the held wires
+there, and it cannot move held metal, so the short stayed through all its
+iterations. The buffer had been put at its load pin and legalised to the
+nearest free site, which lay under that wire.
+
+The stage now chooses the site of every hold buffer and resized cell itself.
+It reads the held M1 and M2 metal near the cell, vias on them included, and
+takes the nearest free site within 3 um and about three rows, on the cell's
+own side of the fence, whose pins have none within one M2 pitch (36 nm). If
+every free site has some, it takes the one whose metal belongs to the fewest
+nets, provided that they are all signal nets. After legalisation it checks
+every new, resized or moved cell again. A cell at held clock metal moves to a
+clear site and is legalised again, at most three times. A held signal net at
+a pin loses its wire and is routed again with the changed nets. The global
+router only routes nets that its callbacks have marked, so one pin of each
+such net is disconnected and connected again before ``global_route
+-end_incremental``, which gives the net new guides. No clock net is routed
+again, which keeps the stage clear of the DRT-0218 of the second pass above.
+
+Sizing and slew
+~~~~~~~~~~~~~~~
+
+Run 9 has 5.41% SLVT cells (4,690 of 86,618) before the stage, above the
+default limit of 5%, so with the defaults the swaps stop at once and sizing
+acts whenever setup is below the target. Sizing ran only when setup was
+negative, with ``-setup_margin 0``, and it saw no dont-use list, since this
+session does not load the flow's (the ``*x1p*``, ``*xp*``, ICG and DFFHQx4
+cells were free to it). It now runs below the setup target with the target as its
+margin, after ``set_dont_use`` of ``DONT_USE_CELLS``, and frees SLVT only
+below the share limit.
+
+The first run (``eco_1``) met setup and hold and routed clean, but sign-off's
+electrical check failed::
+
+  fail slew/func/SS: 3 pins over; worst u_msg/place29576/A 0.3237 ns (at most 0.32), u_msg/place29571/A 0.3219 ns (at most 0.32)
+
+These are the three far loads that the default stage mends by swapping 11
+INVx3 drivers to SLVT. The full stage replaces it and started from the
+routed database without those swaps. It now makes the same swaps (drivers of
+pins over 320 ps less ``MAD_ECO_SLEW_MARGIN``) after its setup swaps, and the
+SLVT limit does not stop them, since they mend an electrical rule.
+
+Runs
+~~~~
+
+The three runs below used four threads (``NUM_CORES=4``) and differ from
+config.mk only in the settings given. ``eco_1`` ran the stage before the slew
+swaps and the siting of resized cells were added, and ``eco_3`` and
+``eco_4`` ran its present form. A second run with ``MAD_ECO_SLVT_LIMIT=6`` was
+stopped once ``eco_1``'s sign-off showed the slew miss, and ``eco_4`` took
+its place. Peak memory is the largest resident size that ``/usr/bin/time``
+read.
+
+.. list-table:: Runs on run 9's 5_3_fillcell.odb
+   :header-rows: 1
+
+   * - Run
+     - Settings
+     - Swaps (setup, slew), sized, hold buffers
+     - Nets routed again (held nets among them)
+     - Stage, detailed route, peak memory
+     - Routing violations
+     - Sign-off groups run
+   * - ``eco_1``
+     - ``MAD_ECO_SETUP_TARGET=25 MAD_ECO_HOLD_MARGIN=8 MAD_ECO_SLVT_LIMIT=1``
+     - 0 and 0, 2, 26
+     - 57 (2)
+     - 1,055 s, 171 s, 9.6 GB
+     - 0
+     - slack, routing and placement pass, electrical fails (3 slew pins)
+   * - ``eco_3``
+     - as ``eco_1``
+     - 0 and 11, 2, 27
+     - 59 (2)
+     - 951 s, 180 s, 9.7 GB
+     - 0
+     - all four pass
+   * - ``eco_4``
+     - ``MAD_ECO_SETUP_TARGET=25 MAD_ECO_HOLD_MARGIN=8 MAD_ECO_SLVT_LIMIT=6``
+     - 3 and 11, 0, 28
+     - 55 (1)
+     - 887 s, 132 s, 8.9 GB
+     - 0
+     - all four pass
+
+``make floorplan-final`` (11 passed, 0 failed) and ``make domain-final``
+(``DOMAIN CHECK PASS``, 177 nets leaving the domain, none unclamped) passed on
+every output. In ``eco_3`` the hold buffers went on 14 ``u_ingress`` data
+inputs, 12 memory inputs and the scan input of ``u_occasion.cand_row[6][82]``
+(1.6 ps at FF). Its sizing took two cells on the worst path,
+``u_msg/_37690_`` (INVx2 SLVT to INVx4 LVT, since SLVT was barred) and
+``u_msg/place22708`` (BUFx2 to BUFx3), and setup on the stage's estimate from
+18.9 to 27.3 ps. In ``eco_4`` three swaps (``u_msg/_39060_``, ``_39117_``,
+``_39077_``) took it to 30.2 ps and sizing was not needed.
+
+The stage's log of ``eco_3`` reads, in part::
+
+  [WARNING FLW-0987] ECO: no clear site for hold_eco_36794, placed at (89.478, 12.96) by held signal nets _06065_.
+  [WARNING FLW-0987] ECO: every free site near u_msg/_37690_ meets held clock metal, so it is left to the legaliser.
+  [INFO FLW-0988] ECO: 2 held signal nets at the pins of changed cells routed again: u_msg/_13862_, _06065_.
+  [INFO FLW-0964] ECO: detailed route left 0 violations in 180 s.
+  [INFO FLW-0990] ECO scan_shift fast: setup 3599.7 ps at scan_out[14], hold 7.3 ps at u_ingress.occ_copy[24]$_DFF_P_/D.
+  [INFO FLW-0965] ECO summary: 0 cells swapped for setup and 11 for slew, 2 sized, 27 hold buffers added, 0 taken out, 27 new or resized cells on clear sites, 2 held nets routed again, 59 nets routed again in all, 0 violations after detailed routing, 0 modes and corners failing, 951 s.
+
+and its sign-off::
+
+  PASS  placement    4 of 4 items passed, 22 s
+  PASS  electrical   19 of 19 items passed, 375 s
+  PASS  slack        54 of 54 items passed, 375 s
+  PASS  routing      5 of 5 items passed, 564 s
+  SIGNOFF PARTIAL nuthatch_mad (not signed off): 4 passed; not run: lock, design, ...
+
+The stage's own figures after routing equalled sign-off's to 0.1 ps in every
+mode at SS and FF (setup 19.5 and 30.2 ps, hold 7.3 and 7.5 ps in ``eco_3``
+and ``eco_4``), except setup in ``msg_off`` at FF, 247.6 ps in the stage
+against 239.3 and 239.6 ps at sign-off.
+
+.. list-table:: Sign-off slack (ps), SS / TT / FF
+   :header-rows: 1
+
+   * - Check
+     - Run 9 (before)
+     - ``eco_3``
+     - ``eco_4``
+   * - Setup, ``func``
+     - 18.9 / 136.9 / 173.6
+     - 19.5 / 136.3 / 173.0
+     - 30.2 / 136.9 / 173.6
+   * - Setup, ``msg_off``
+     - 18.9 / 173.9 / 239.6
+     - 19.5 / 173.9 / 239.3
+     - 30.2 / 173.9 / 239.6
+   * - Setup, ``scan_shift``
+     - 3,498.1 / 3,563.7 / 3,600.3
+     - 3,497.0 / 3,563.0 / 3,599.7
+     - 3,498.1 / 3,563.7 / 3,600.3
+   * - Hold, ``func`` and ``msg_off``
+     - 12.8 / 7.1 / 1.2
+     - 32.4 / 20.2 / 7.3
+     - 32.4 / 20.2 / 7.5
+   * - Hold, ``scan_shift``
+     - 13.8 / 7.4 / 1.3
+     - 32.4 / 20.2 / 7.3
+     - 32.4 / 20.2 / 7.5
+   * - Routing violations
+     - 0
+     - 0
+     - 0
+
+What failed or was left unchecked in this round
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``eco_1`` failed sign-off's slew check, as above. The slew swaps were added
+  for ``eco_3`` and ``eco_4``.
+* Sizing kept little of its gain. ``u_msg/_37690_``'s larger outline found no
+  free site within 3 um whose pins were clear of held clock metal, and the
+  legaliser moved it 5.1 um, from (157.788, 93.420) to (157.680, 88.290) um.
+  Setup after routing was 19.5 ps against 27.3 ps on the stage's estimate, so
+  ``eco_3`` missed its 25 ps target while meeting zero.
+* The clear-site rule covers the pins of new, resized and moved cells only.
+  Pins of unchanged cells on nets that are routed again (the load pin of a
+  hold buffer, for one) get their access afresh too and are not checked
+  against held metal. No violation came from them in these runs.
+* The held metal is read only for nets whose pins come within 2 um of the
+  cell, so a held wire that strays further from its own pins is not seen.
+* The move off held clock metal after legalisation acted in ``eco_1`` only
+  (``u_msg/place22708``, FLW-0993). A held clock net that still meets a
+  changed cell after three moves is reported (FLW-0989) and kept, and that
+  path was not reached.
+* The port bound in the stage was compared with ``scan_shift`` only through
+  the per-mode sessions after routing and sign-off, which agree, and not path
+  by path. The stage times the slow and fast corners, and TT is read at
+  sign-off only.
+* The final stage and sign-off read the held nets' wires, which come back
+  without their pin references, and routing passed on all three outputs.
+* Only the slack, routing, placement and electrical groups of sign-off ran on
+  these outputs. DRC, LVS, antenna, power, IR drop and the other groups, and
+  the rest of ``make signoff``, did not.
