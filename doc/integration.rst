@@ -5,7 +5,10 @@ Nuthatch-MAD is placed four times on the chip, once per carrier. The four
 instances are the same hard block. Each has its own VDD_MSG rail, switched by
 the chip's power controller, and all of them share VDD and VSS. The figures
 below come from the signed-off layout of run 9 (layout of e3c442b with the ECO
-of ba3d6a0) unless a section says otherwise.
+of ba3d6a0). The release run of 1.0 (run 10, commit 6c799ed) rebuilt it from
+a clean checkout, and its databases are byte for byte the same, so every
+figure holds for the released views. The view checks quoted below ran in
+run 10.
 
 Outline and orientation
 -----------------------
@@ -490,7 +493,7 @@ views-read-fault``):
 * ``make views-read`` reads each corner's late and early models into
   OpenSTA around a one-instance wrapper and compares the setup and hold
   slack of every port, both edges, with the block's own timing at that
-  corner. On run 9 they agreed within 0.001 ps at both corners.
+  corner. In run 10 they agreed within 0.001 ps at both corners.
 * It also reads the netlist with each corner's SPEF and each mode's SDC into
   OpenSTA. Every driver with loads must be annotated, the SDC must load
   without a warning, and the endpoints left unconstrained must be exactly

@@ -3,39 +3,43 @@ Nuthatch-MAD 1.0
 
 Nuthatch-MAD 1.0 is the MsgA detector block, hardened flat in ASAP7 at
 983.04 MHz, with the switched VDD_MSG domain. It is released at commit
-RELEASE_COMMIT. The RTL is the frozen one of 2e3afaf with one later change
+6c799ed. The RTL is the frozen one of 2e3afaf with one later change
 (ae6ed4a, the ``m_axis_tlast`` reset).
 
 Views
 -----
 
 The views are those of the integration notes ("Hand-off views"): GDS,
-abstract LEF, netlist with and without the physical-only cells, Liberty and
-SPEF at the slow and fast corners, the SDC of each mode (``func``,
-``msg_off`` and ``scan_shift``) and the UPF.
+abstract LEF, netlist with and without the physical-only cells, late and
+early Liberty models and SPEF at the slow and fast corners, the SDC of each
+mode (``func``, ``msg_off`` and ``scan_shift``) and the UPF. The memories are
+empty cells in the GDS, since the kit ships no layout for them.
 
 To build them, link ``build/`` to a folder outside the checkout and run:
 
-* ``make signoff``: the flow to GDS on 12 threads, the views, the project's
-  checks with their faults and ``signoff run``. It ends with ``signoff: N
-  passed, N failed`` and takes about two hours on a 15-core machine.
+* ``make signoff``: the flow to GDS on 12 threads, the views with their
+  read-back, the project's checks with their faults and ``signoff run``. It
+  ends with ``signoff: N passed, N failed`` and took 1 hour 50 minutes on a
+  15-core machine.
 * ``make views``: the views alone, from the routed database in ``build/``.
   ``make views-check`` and ``make views-read`` then read them back.
 
 Figures
 -------
 
-The figures are those of the signed-off sixth full pass (run 9, the layout of
-e3c442b with the ECO of ba3d6a0). Its ``signoff run`` ended "SIGNOFF PASS
-nuthatch_mad: 27 passed", and ``make signoff`` "signoff: 21 passed, 0
-failed".
+The figures come from the release run (run 10): one ``make signoff`` from a
+clean checkout of 6c799ed with an empty build folder, which ended
+"signoff: 24 passed, 0 failed" with "SIGNOFF PASS nuthatch_mad: 28 passed",
+and ``signoff run --release`` on the same build, which ended
+"SIGNOFF PASS nuthatch_mad: 28 passed". Its databases are byte for byte those of the sixth full
+pass after its ECO (run 9).
 
-.. list-table:: Main sign-off figures, run 9
+.. list-table:: Main sign-off figures, run 10
    :header-rows: 1
 
    * - Item
      - Limit
-     - Run 9
+     - Run 10
    * - Setup at SS, ``func`` and ``msg_off``
      - 0 ps
      - +18.9 ps
@@ -82,9 +86,6 @@ failed".
 Known issues
 ------------
 
-* No single ``make signoff`` from an empty build folder has run the released
-  commit end to end yet. Run 9 ran e3c442b from a clean checkout and then
-  the ECO stage and everything after it on ba3d6a0.
 * Hold at FF keeps 1.2 ps (``scan_in[6]`` into a core chain) and port skew
   48.6 ps of 50.9 ps, so neither has margin. Both rest on the flow's 45 ps
   ``reg_clk`` source latency, which corrects the placement and global-route
@@ -102,9 +103,16 @@ Known issues
   must apply them.
 * ASAP7 has one set of extraction rules, so the slow and fast SPEF files hold
   the same values.
-* The full ECO (``MAD_ECO=1``) is not part of the released flow. On the fifth
-  pass's routed database it met setup but left one M2 short and
-  ``scan_shift`` hold at -2.8 ps at FF, because it times ``func`` only.
+* The full ECO (``MAD_ECO=1``) is not part of the released flow, which
+  swaps 11 drivers to SLVT and changes no wire. On the released routed
+  database the full ECO routed clean and raised FF hold to 7.5 ps in every
+  mode, but IR, power, the gate-level bench and a whole ``make signoff``
+  have not been run with it.
+* The Liberty views are written by ``write_timing_model``, which builds
+  every output arc from the latest path. The early (``_min``) models are
+  derived by shifting those arcs to the earliest arrival, and their tables
+  keep the late path's input slew. The order of some timing groups changes
+  between sessions, so the files are not repeatable byte for byte.
 * Eight mutants of the sign-off's draw survive. Five are proved equivalent.
   For two (95 and 100) one whole-block rule each stays undecided, and one
   (96) has no proof. A lockstep bench of 80 million cycles each found no

@@ -199,3 +199,43 @@ last full sign-off run, written by ``make signoff-full SIGNOFF_ARGS=--record``.
      - 1 (an M2 short made by the ECO)
      - 15 swaps, 8 hold buffers; not used for sign-off
      - eco_crash/README.rst
+   * - full ECO (``MAD_ECO=1``) on run 9's routed database, before the slew swaps (``eco_1``)
+     - ae6ed4a (flow of 8d0aab9 with the round's flow/eco.tcl)
+     - ECO, final stage and ``signoff run --only slack,routing,placement,electrical``; electrical fails (3 slew pins, 323.7 ps)
+     - +20.2 at sign-off
+     - 0 at sign-off
+     - +7.3 ps at FF in every mode
+     -
+     - 0
+     - 2 sized, 26 hold buffers; not used for sign-off
+     - eco_crash/README.rst
+   * - full ECO on run 9's routed database, SLVT limit 1% so that sizing acts (``eco_3``)
+     - ae6ed4a (flow of 8d0aab9 with the round's flow/eco.tcl)
+     - ECO, final stage, ``floorplan-final``, ``domain-final`` and the four sign-off groups above: all pass
+     - +19.5 at sign-off (+27.3 on the stage's estimate before routing)
+     - 0 at sign-off
+     - +7.3 ps at FF in every mode
+     -
+     - 0
+     - 11 slew swaps, 2 sized, 27 hold buffers; not used for sign-off
+     - eco_crash/README.rst
+   * - full ECO on run 9's routed database, SLVT limit 6% (``eco_4``)
+     - ae6ed4a (flow of e493e42)
+     - as ``eco_3``, all pass; then ``signoff run --only drc,lvs,antenna,grid,clocks,equiv,structure``: all pass (antenna not applicable)
+     - +30.2 at sign-off
+     - 0 at sign-off
+     - +7.5 ps at FF in every mode
+     -
+     - 0
+     - 3 setup and 11 slew swaps, 28 hold buffers; not used for sign-off
+     - eco_crash/README.rst
+   * - release 1.0, one ``make signoff`` from a clean checkout with an empty build folder, then ``signoff run --release`` (run 10)
+     - ae6ed4a (flow of 6c799ed)
+     - GDS, views and their read-back, every group of ``make signoff``; SIGNOFF PASS; ``--release``: SIGNOFF PASS nuthatch_mad: 28 passed
+     - +18.9 at sign-off
+     - 0 at sign-off
+     - +1.2 ps at FF, from ``scan_in[6]``
+     - 0
+     - 0 after detailed routing
+     - 52.4% of 43,768 um2; databases equal to run 9's after its ECO
+     - release_1_0.rst

@@ -9,56 +9,56 @@ channel estimates leave on a 128-bit AXI4-Stream. The block is hardened flat in
 ASAP7 at 983.04 MHz, and the estimate-and-cancel side sits on the switched
 supply VDD_MSG.
 
-![Placed and routed layout, sixth full pass](runs/final_placement.png)
+![Placed and routed layout, release 1.0 (run 10)](runs/final_placement.png)
 
-**Status: signed off (`SIGNOFF PASS nuthatch_mad: 27 passed`).** RTL frozen
-at 2e3afaf, with one change after freeze (ae6ed4a, the `m_axis_tlast` reset,
-from the four-state simulation). The sixth full pass (run 9,
-runs/full_pass_6.rst) was one `make signoff` from a clean checkout of
-e3c442b, which missed only the data slew limit on three pins at SS. Its build
-folder was then brought up to ba3d6a0, whose ECO stage swaps the drivers of
-those pins to their SLVT twins on the routed database, and `make signoff
-SIGNOFF_ARGS=--record` ran again there: the ECO and final stages, the views,
-every project script with its fault, and `signoff run` on every group, mode
-and corner. It ended "signoff: 21 passed, 0 failed", and `signoff run`
-"SIGNOFF PASS nuthatch_mad: 27 passed". The pending list is empty. The figures below come
-from that run (commit ba3d6a0, layout of e3c442b plus the ECO).
+**Status: signed off, release 1.0 (commit 6c799ed).** RTL frozen at
+2e3afaf, with one change after freeze (ae6ed4a, the `m_axis_tlast` reset,
+from the four-state simulation). The release run (run 10,
+runs/release_1_0.rst) was one `make signoff` from a clean checkout of
+6c799ed with an empty build folder: the flow to GDS, the views with their
+read-back, every project script with its fault, and `signoff run` on every
+group, mode and corner. It ended "signoff: 24 passed, 0 failed" and
+"SIGNOFF PASS nuthatch_mad: 28 passed", and `signoff run --release` on the
+same build ended "SIGNOFF PASS nuthatch_mad: 28 passed". The pending list is empty. Its databases
+are byte for byte those of the sixth full pass after its ECO (run 9,
+runs/full_pass_6.rst), so every figure below is that run's as well. The
+figures come from run 10 (commit 6c799ed).
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, SS | 0 ps | +18.9 ps in `func` and `msg_off`, +3,498 ps in `scan_shift` | sixth full pass with its ECO, `signoff` slack | ba3d6a0 |
-| Hold, every mode and corner | 0 ps | +12.8 ps at SS, +7.1 at TT, +1.2 at FF, the same path (`scan_in[6]`) in every mode | sixth full pass with its ECO, `signoff` slack | ba3d6a0 |
-| Port-register skew | 50.9 ps | 48.6 ps at SS | sixth full pass with its ECO, `signoff` clocks | ba3d6a0 |
-| Clock slew at the registers | 60 ps at TT | 46.9 ps (70.3 ps at SS) | sixth full pass with its ECO, `signoff` clocks and `make clock-slew` | ba3d6a0 |
-| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 285.7 ps at SS against 320 ps (323.7 ps on 3 pins before the ECO) | sixth full pass with its ECO, `signoff` electrical | ba3d6a0 |
-| `core_clk` and `reg_clk` balance | balanced | mean arrival at SS 357.7 and 368.9 ps, extracted | `make estimate-correlation` | ba3d6a0 |
-| Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | ba3d6a0 |
-| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL, in `make signoff` | ba3d6a0 |
-| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.69%, VDD_MSG 2.20%, VSS 2.15% | sixth full pass with its ECO, `signoff` ir | ba3d6a0 |
-| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.74%, VDD_MSG 2.70%, VSS 2.80% | `make grid-model` on the pass's placement | ba3d6a0 |
-| SLVT share | at most 32% of cells | 5.43% (4,701 of 86,618) | `make slvt-share` on the final database | ba3d6a0 |
-| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | `make floorplan-final`, `signoff` goals | ba3d6a0 |
-| Utilization | 53% | 52.4% of 43,768 um2 (cells and macros, fill left out) | `make floorplan-final` | ba3d6a0 |
-| Global-route overflow | 0 | 0 | sixth full pass with its ECO | ba3d6a0 |
-| Routing rules | 0 violations | 0 | sixth full pass with its ECO, `signoff` routing | ba3d6a0 |
-| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | sixth full pass with its ECO | ba3d6a0 |
-| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | sixth full pass with its ECO | ba3d6a0 |
-| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | `make scan-sim` on the final netlist | ba3d6a0 |
-| Four-state reset | no control output unknown | passes | `make fourstate-sim` on the final netlist | ba3d6a0 |
-| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | `make powerdown-sim` on the final netlist | ba3d6a0 |
-| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | ba3d6a0 |
-| Floorplan and scan rules on the routed database | all | 11 of 11 | `make floorplan-final` | ba3d6a0 |
-| Coverage, lines and branches | 90% | 99.4% and 98.1% | sixth full pass with its ECO, `signoff` coverage | ba3d6a0 |
-| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst) | sixth full pass with its ECO, `signoff` mutants | ba3d6a0 |
+| Setup, every mode, SS | 0 ps | +18.9 ps in `func` and `msg_off`, +3,498 ps in `scan_shift` | release run, `signoff` slack | 6c799ed |
+| Hold, every mode and corner | 0 ps | +12.8 ps at SS, +7.1 at TT, +1.2 at FF, the same path (`scan_in[6]`) in every mode | release run, `signoff` slack | 6c799ed |
+| Port-register skew | 50.9 ps | 48.6 ps at SS | release run, `signoff` clocks | 6c799ed |
+| Clock slew at the registers | 60 ps at TT | 46.9 ps (70.3 ps at SS) | release run, `signoff` clocks and `make clock-slew` | 6c799ed |
+| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 285.7 ps at SS against 320 ps (323.7 ps on 3 pins before the ECO) | release run, `signoff` electrical | 6c799ed |
+| `core_clk` and `reg_clk` balance | balanced | mean arrival at SS 357.7 and 368.9 ps, extracted | `make estimate-correlation` | 6c799ed |
+| Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | 6c799ed |
+| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL, in `make signoff` | 6c799ed |
+| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.69%, VDD_MSG 2.20%, VSS 2.15% | release run, `signoff` ir | 6c799ed |
+| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.74%, VDD_MSG 2.70%, VSS 2.80% | `make grid-model` on the release run's placement | 6c799ed |
+| SLVT share | at most 32% of cells | 5.43% (4,701 of 86,618) | `make slvt-share` on the final database | 6c799ed |
+| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | `make floorplan-final`, `signoff` goals | 6c799ed |
+| Utilization | 53% | 52.4% of 43,768 um2 (cells and macros, fill left out) | `make floorplan-final` | 6c799ed |
+| Global-route overflow | 0 | 0 | release run | 6c799ed |
+| Routing rules | 0 violations | 0 | release run, `signoff` routing | 6c799ed |
+| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | release run | 6c799ed |
+| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | release run | 6c799ed |
+| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | `make scan-sim` on the final netlist | 6c799ed |
+| Four-state reset | no control output unknown | passes | `make fourstate-sim` on the final netlist | 6c799ed |
+| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | `make powerdown-sim` on the final netlist | 6c799ed |
+| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | 6c799ed |
+| Floorplan and scan rules on the routed database | all | 11 of 11 | `make floorplan-final` | 6c799ed |
+| Coverage, lines and branches | 90% | 99.4% and 98.1% | release run, `signoff` coverage | 6c799ed |
+| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst) | release run, `signoff` mutants | 6c799ed |
 
-The `signoff` figures come from the `signoff run` inside that second `make
-signoff` (build/signoff/full). Power at the peak-workload window is 114.2 mW
-(fakeram power is an estimate). runs/signoff.csv holds this pass's figures.
-The routed database and every stage before the ECO are those of the clean
-run of e3c442b; no single `make signoff` from an empty build folder has run
-ba3d6a0 end to end.
+The `signoff` figures come from the `signoff run` inside the release run's
+`make signoff` (build/signoff/full). Power at the peak-workload window is
+114.2 mW (fakeram power is an estimate). runs/signoff.csv holds these
+figures, and the run's `record` check found all 17 equal to it. The same run
+counted 5,890 hold buffers, 2 of them on paths within 50 ps of setup at SS
+(`make hold-buffers`).
 
 ## Documents
 
@@ -68,7 +68,8 @@ ba3d6a0 end to end.
 | doc/interface.rst | Ports, ingress and report formats, registers, collisions, resets and power-down |
 | doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
 | doc/verification.rst | Model, cases, testbench runs, coverage and mutants |
-| doc/integration.rst | Notes for chip integration |
+| doc/integration.rst | Notes for chip integration: outline, bands, bumps, placement of the four instances, power sequence, clocks, budgets, scan and the hand-off views |
+| doc/release.rst | Release 1.0: commit, views, figures and known issues |
 | runs/ | Table of runs and records of the runs that decided something |
 
 ## Build and test
@@ -98,23 +99,20 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 Nothing stands in signoff/pending. These points remain:
 
-* No single `make signoff` from an empty build folder has run the current
-  commit end to end. The pass that signed off ran e3c442b from a clean
-  checkout and then the ECO and everything after it on ba3d6a0.
 * Hold at FF keeps 1.2 ps and port skew 48.6 ps of 50.9 ps: neither has
   margin. The flow's clock correction (a 45 ps `reg_clk` source latency) is
   fitted to two passes' correlation and would need a new fit after a change
   to the tree.
-* The full ECO (flow/eco.tcl, `MAD_ECO=1`) is not part of the signed-off
-  run. On the fifth pass's routed database (runs/eco_crash/README.rst) it met
-  setup (+5.1 ps) with 15 SLVT swaps and 8 hold buffers. It left one M2 short
-  and `scan_shift` hold at -0.7 ps (TT) and -2.8 ps (FF), since it times
-  `func` only. Its sizing step never ran. `repair_timing` on a fully wired
-  database crashes in OpenROAD's global router unless an incremental global
-  route is open.
-* Hold buffers: 6,036 on the fifth pass's final database, 1 within 50 ps of
-  setup (`scripts/hold_buffers.tcl`). No count has been taken on the signed-off
-  pass.
+* The full ECO (flow/eco.tcl, `MAD_ECO=1`) is not part of the released
+  flow, which keeps the swap-only ECO. On the released routed database it
+  routed clean and raised setup to +30.2 ps and FF hold to +7.5 ps in every
+  mode, with 14 swaps and 28 hold buffers, and passed the sign-off's slack,
+  routing, placement, electrical, clocks, DRC, LVS, grid, structure and
+  equivalence checks and the fence and clamp rules. IR, power, the
+  gate-level bench and a whole `make signoff` with it have not been run
+  (runs/eco_crash/README.rst). `repair_timing` on a fully wired database
+  crashes in OpenROAD's global router unless an incremental global route is
+  open, and the timer aborts when `scan_shift` is read with another mode.
 * The tree's own pins are not judged by sign-off: three leaf buffers in the
   channel between RE1 and RE2 read 93 ps at their inputs at TT, and the
   memory clock pins up to 91.8 ps.
@@ -127,6 +125,12 @@ Nothing stands in signoff/pending. These points remain:
   proof. A lockstep bench of 80 million cycles a mutant found no difference
   at the ports for any of them (doc/verification.rst).
 * Figures for the memories rest on fakeram views with a typical corner only,
-  so their timing and power are estimates.
+  so their timing and power are estimates. The Liberty views carry neither
+  the memories' 10% derate nor the block's 5%.
+* The Liberty views are written by `write_timing_model`, which builds output
+  arcs from the latest path only. The early models are derived from them by
+  shifting those arcs (doc/integration.rst); their tables keep the late
+  path's input slew. The files are not byte-for-byte repeatable, since the
+  order of some timing groups changes between sessions.
 * The power-down fault run names no net after "the first of them" in its
   failure message.
