@@ -106,8 +106,8 @@ Known issues
 * The full ECO (``MAD_ECO=1``) is not part of the released flow, which
   swaps 11 drivers to SLVT and changes no wire. On the released routed
   database the full ECO routed clean and raised FF hold to 7.5 ps in every
-  mode, but IR, power, the gate-level bench and a whole ``make signoff``
-  have not been run with it.
+  mode and passed the sign-off checks that were run on it, but no whole
+  ``make signoff`` has run with it.
 * The Liberty views are written by ``write_timing_model``, which builds
   every output arc from the latest path. The early (``_min``) models are
   derived by shifting those arcs to the earliest arrival, and their tables

@@ -221,7 +221,7 @@ last full sign-off run, written by ``make signoff-full SIGNOFF_ARGS=--record``.
      - eco_crash/README.rst
    * - full ECO on run 9's routed database, SLVT limit 6% (``eco_4``)
      - ae6ed4a (flow of e493e42)
-     - as ``eco_3``, all pass; then ``signoff run --only drc,lvs,antenna,grid,clocks,equiv,structure``: all pass (antenna not applicable)
+     - as ``eco_3``, all pass; then ``signoff run --only drc,lvs,antenna,grid,clocks,equiv,structure`` and ``--only power,ir,gatesim,rtl,slack,electrical``: all pass (antenna not applicable)
      - +30.2 at sign-off
      - 0 at sign-off
      - +7.5 ps at FF in every mode

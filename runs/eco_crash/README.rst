@@ -560,6 +560,14 @@ What failed or was left unchecked in this round
   sign-off only.
 * The final stage and sign-off read the held nets' wires, which come back
   without their pin references, and routing passed on all three outputs.
-* Only the slack, routing, placement and electrical groups of sign-off ran on
-  these outputs. DRC, LVS, antenna, power, IR drop and the other groups, and
-  the rest of ``make signoff``, did not.
+* On ``eco_1`` and ``eco_3`` only the slack, routing, placement and
+  electrical groups of sign-off ran. On ``eco_4`` two more runs followed,
+  each with its own ``--out``: ``--only drc,lvs,antenna,grid,clocks,equiv,structure``
+  (19 minutes) and ``--only power,ir,gatesim,rtl,slack,electrical`` (25
+  minutes). Every check passed (antenna not applicable, the kit has no
+  antenna rules): IR drop 2.20% at worst, power 114.2 mW, 22 of 22
+  gate-level runs, setup +30.2 ps and hold +7.5 ps. The design, bench,
+  coverage, mutant, crossing, macro, corner, parasitic, SDC, goal and
+  record checks and the project's own scripts other than the floorplan and
+  clamp rules were not run on it, and no whole ``make signoff`` has run with
+  ``MAD_ECO=1``.

@@ -107,9 +107,9 @@ Nothing stands in signoff/pending. These points remain:
   flow, which keeps the swap-only ECO. On the released routed database it
   routed clean and raised setup to +30.2 ps and FF hold to +7.5 ps in every
   mode, with 14 swaps and 28 hold buffers, and passed the sign-off's slack,
-  routing, placement, electrical, clocks, DRC, LVS, grid, structure and
-  equivalence checks and the fence and clamp rules. IR, power, the
-  gate-level bench and a whole `make signoff` with it have not been run
+  routing, placement, electrical, clocks, DRC, LVS, grid, structure,
+  equivalence, power, IR, gate-level and RTL-match checks and the fence and
+  clamp rules. No whole `make signoff` has run with it
   (runs/eco_crash/README.rst). `repair_timing` on a fully wired database
   crashes in OpenROAD's global router unless an incremental global route is
   open, and the timer aborts when `scan_shift` is read with another mode.
