@@ -28,30 +28,30 @@ figures come from run 10 (commit 6c799ed).
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, SS | 0 ps | +18.9 ps in `func` and `msg_off`, +3,498 ps in `scan_shift` | release run, `signoff` slack | 6c799ed |
-| Hold, every mode and corner | 0 ps | +12.8 ps at SS, +7.1 at TT, +1.2 at FF, the same path (`scan_in[6]`) in every mode | release run, `signoff` slack | 6c799ed |
-| Port-register skew | 50.9 ps | 48.6 ps at SS | release run, `signoff` clocks | 6c799ed |
-| Clock slew at the registers | 60 ps at TT | 46.9 ps (70.3 ps at SS) | release run, `signoff` clocks and `make clock-slew` | 6c799ed |
-| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 285.7 ps at SS against 320 ps (323.7 ps on 3 pins before the ECO) | release run, `signoff` electrical | 6c799ed |
-| `core_clk` and `reg_clk` balance | balanced | mean arrival at SS 357.7 and 368.9 ps, extracted | `make estimate-correlation` | 6c799ed |
-| Occasion cycles, full workload | at most 491,520 | 340,782 | `signoff` bench, run `workload` | 6c799ed |
-| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | `make residual-latency` on the RTL, in `make signoff` | 6c799ed |
-| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.69%, VDD_MSG 2.20%, VSS 2.15% | release run, `signoff` ir | 6c799ed |
-| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.74%, VDD_MSG 2.70%, VSS 2.80% | `make grid-model` on the release run's placement | 6c799ed |
-| SLVT share | at most 32% of cells | 5.43% (4,701 of 86,618) | `make slvt-share` on the final database | 6c799ed |
-| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | `make floorplan-final`, `signoff` goals | 6c799ed |
-| Utilization | 53% | 52.4% of 43,768 um2 (cells and macros, fill left out) | `make floorplan-final` | 6c799ed |
-| Global-route overflow | 0 | 0 | release run | 6c799ed |
-| Routing rules | 0 violations | 0 | release run, `signoff` routing | 6c799ed |
-| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | release run | 6c799ed |
-| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | release run | 6c799ed |
-| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | `make scan-sim` on the final netlist | 6c799ed |
-| Four-state reset | no control output unknown | passes | `make fourstate-sim` on the final netlist | 6c799ed |
-| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | `make powerdown-sim` on the final netlist | 6c799ed |
-| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | `make domain-final` | 6c799ed |
-| Floorplan and scan rules on the routed database | all | 11 of 11 | `make floorplan-final` | 6c799ed |
-| Coverage, lines and branches | 90% | 99.4% and 98.1% | release run, `signoff` coverage | 6c799ed |
-| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst) | release run, `signoff` mutants | 6c799ed |
+| Setup, every mode, SS | 0 ps | +18.9 ps in `func` and `msg_off`, +3,498 ps in `scan_shift` | release run (run 10), `signoff` slack | 6c799ed |
+| Hold, every mode and corner | 0 ps | +12.8 ps at SS, +7.1 at TT, +1.2 at FF, the same path (`scan_in[6]`) in every mode | release run (run 10), `signoff` slack | 6c799ed |
+| Port-register skew | 50.9 ps | 48.6 ps at SS | release run (run 10), `signoff` clocks | 6c799ed |
+| Clock slew at the registers | 60 ps at TT | 46.9 ps (70.3 ps at SS) | release run (run 10), `signoff` clocks and `make clock-slew` | 6c799ed |
+| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 285.7 ps at SS against 320 ps (323.7 ps on 3 pins without the ECO's swaps, run 9 at e3c442b) | release run (run 10), `signoff` electrical | 6c799ed |
+| `core_clk` and `reg_clk` balance | balanced | mean arrival at SS 357.7 and 368.9 ps, extracted | release run (run 10), `make estimate-correlation` | 6c799ed |
+| Occasion cycles, full workload | at most 491,520 | 340,782 | release run (run 10), `signoff` bench, run `workload` | 6c799ed |
+| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | release run (run 10), `make residual-latency` on the RTL, in `make signoff` | 6c799ed |
+| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.69%, VDD_MSG 2.20%, VSS 2.15% | release run (run 10), `signoff` ir | 6c799ed |
+| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.74%, VDD_MSG 2.70%, VSS 2.80% | release run (run 10), `make grid-model` on the release run's placement | 6c799ed |
+| SLVT share | at most 32% of cells | 5.43% (4,701 of 86,618) | release run (run 10), `make slvt-share` on the final database | 6c799ed |
+| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | release run (run 10), `make floorplan-final`, `signoff` goals | 6c799ed |
+| Utilization | 53% | 52.4% of 43,768 um2 (cells and macros, fill left out) | release run (run 10), `make floorplan-final` | 6c799ed |
+| Global-route overflow | 0 | 0 | release run (run 10) | 6c799ed |
+| Routing rules | 0 violations | 0 | release run (run 10), `signoff` routing | 6c799ed |
+| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | release run (run 10) | 6c799ed |
+| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | release run (run 10) | 6c799ed |
+| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | release run (run 10), `make scan-sim` on the final netlist | 6c799ed |
+| Four-state reset | no control output unknown | passes | release run (run 10), `make fourstate-sim` on the final netlist | 6c799ed |
+| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | release run (run 10), `make powerdown-sim` on the final netlist | 6c799ed |
+| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | release run (run 10), `make domain-final` | 6c799ed |
+| Floorplan and scan rules on the routed database | all | 11 of 11 | release run (run 10), `make floorplan-final` | 6c799ed |
+| Coverage, lines and branches | 90% | 99.4% and 98.1% | release run (run 10), `signoff` coverage | 6c799ed |
+| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst) | release run (run 10), `signoff` mutants | 6c799ed |
 
 The `signoff` figures come from the `signoff run` inside the release run's
 `make signoff` (build/signoff/full). Power at the peak-workload window is
@@ -104,7 +104,8 @@ Nothing stands in signoff/pending. These points remain:
   fitted to two passes' correlation and would need a new fit after a change
   to the tree.
 * The full ECO (flow/eco.tcl, `MAD_ECO=1`) is not part of the released
-  flow, which keeps the swap-only ECO. On the released routed database it
+  flow, which keeps the swap-only ECO. On the released routed database (run
+  `eco_4`, flow of e493e42, runs/eco_crash/README.rst) it
   routed clean and raised setup to +30.2 ps and FF hold to +7.5 ps in every
   mode, with 14 swaps and 28 hold buffers, and passed the sign-off's slack,
   routing, placement, electrical, clocks, DRC, LVS, grid, structure,
