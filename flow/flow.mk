@@ -4,9 +4,9 @@ MAD_FLOW := $(MAD_ROOT)/flow
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 MAD_VARIANT ?= base
-# ECO on the routed database: flavour swaps alone by default, MAD_ECO=1 runs
-# flow/eco.tcl
-MAD_ECO ?= 0
+# ECO on the routed database: the full ECO (flow/eco.tcl) by default,
+# MAD_ECO=0 runs the flavour swaps alone
+MAD_ECO ?= 1
 MAD_WORK = $(MAD_ROOT)/build/flow
 MAD_RESULTS = $(MAD_WORK)/results/asap7/nuthatch_mad/$(MAD_VARIANT)
 MAD_REPORTS = $(MAD_WORK)/reports/asap7/nuthatch_mad/$(MAD_VARIANT)
@@ -42,7 +42,12 @@ MAD_IN_place = $(addprefix $(MAD_FLOW)/,pins.tcl pre_global_place.tcl global_pla
   resize.tcl detail_place.tcl)
 MAD_IN_cts = $(addprefix $(MAD_FLOW)/,pre_cts.tcl cts.tcl)
 MAD_IN_route = $(addprefix $(MAD_FLOW)/,global_route.tcl fill.tcl)
-MAD_IN_eco = $(MAD_FLOW)/eco.tcl $(MAD_FLOW)/eco_swap.tcl $(MAD_FLOW)/eco_apply.tcl
+# The script list differs between the two ECOs, so a change of MAD_ECO redoes it
+ifeq ($(MAD_ECO),1)
+MAD_IN_eco = $(MAD_FLOW)/eco.tcl
+else
+MAD_IN_eco = $(MAD_FLOW)/eco_swap.tcl $(MAD_FLOW)/eco_apply.tcl
+endif
 MAD_IN_final = $(MAD_FLOW)/final.tcl
 
 MAD_SECTIONS_synth = SOURCES LIBRARIES CORNERS SYNTHESIS
@@ -76,11 +81,11 @@ $(MAD_RESULTS)/5_3_fillcell.odb: $(MAD_RESULTS)/4_cts.odb $(MAD_STAMPS)/route.sh
 	$(MAD_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell
 
 # The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run
-# again on the same routed database. By default it only swaps drivers to
-# their SLVT twins where the extraction shows slew near the limit, which
-# keeps every wire: flow/eco_swap.tcl chooses them on its own extraction and
-# flow/eco_apply.tcl makes them on the routed database. MAD_ECO=1 runs the
-# full ECO with repair, buffers and incremental routing (flow/eco.tcl) instead.
+# again on the same routed database. By default it is the full ECO with
+# flavour swaps, sizing, hold buffers in every mode and incremental routing
+# (flow/eco.tcl). MAD_ECO=0 only swaps drivers to their SLVT twins where the
+# extraction shows slew near the limit, which keeps every wire:
+# flow/eco_swap.tcl chooses them and flow/eco_apply.tcl makes them.
 $(MAD_RESULTS)/5_route.odb: $(MAD_RESULTS)/5_3_fillcell.odb $(MAD_STAMPS)/eco.sha
 ifeq ($(MAD_ECO),1)
 	$(call MAD_RUN,flow/eco.tcl)
