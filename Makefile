@@ -150,10 +150,8 @@ mutant-lockstep-fault:
 
 .PHONY: mutant-proofs mutant-lockstep mutant-lockstep-fault
 
-# Layout picture of the final GDS for runs/ (KLayout's Python module)
-PYTHON_EXE ?= python3
-layout-picture:
-	$(PYTHON_EXE) scripts/layout_picture.py $(FINAL_DIR)/6_final.gds runs/final_layout.png --width 1600
+# Layout picture of the final database for the README (runs/final_layout.png)
+layout-picture: flow-picture
 
 .PHONY: signoff signoff-full floorplan-final domain-final layout-picture
 

@@ -26,7 +26,8 @@ MAD_ORFS = cd $(MAD_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefi
 
 MAD_RUN = $(MAD_ORFS) run RUN_SCRIPT=$(MAD_ROOT)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
 
-.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-ci flow-report flow-check flow-faults flow-clean
+.PHONY: flow-synth flow-floorplan flow-place flow-cts flow-route flow-eco flow-final flow-ci flow-report flow-check flow-faults flow-clean \
+  flow-picture
 
 # STAGES BY CONTENT
 # ORFS redoes a stage when an input is newer. Here each stage runs when the
@@ -124,6 +125,11 @@ flow-check: flow-place
 
 flow-faults: flow-place
 	$(call MAD_RUN,scripts/flow_faults.tcl)
+
+MAD_PICTURE_PNG ?= $(MAD_ROOT)/runs/final_layout.png
+
+flow-picture: flow-final
+	$(call MAD_RUN,flow/final_picture.tcl) MAD_PICTURE_PNG=$(MAD_PICTURE_PNG)
 
 flow-clean:
 	rm -rf $(MAD_RESULTS) $(MAD_REPORTS) $(MAD_LOGS) $(MAD_WORK)/objects/asap7/nuthatch_mad/$(MAD_VARIANT)
