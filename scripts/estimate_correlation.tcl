@@ -95,11 +95,35 @@ proc compare {label estimate extracted} {
 estimate_parasitics -placement
 set placement [snapshot placement]
 
+# The global router leaves wired nets alone, and after the ECO only the nets
+# that it routed again keep their guides, so every signal and clock wire is
+# taken off in this session and all of them are routed afresh
+set unwired 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr unwired
+  }
+  $net clearGuides
+}
+
 set ::env(MIN_ROUTING_LAYER) M2
 set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $::env(FLOW_HOME)/platforms/asap7/fastroute.tcl
 global_route -congestion_iterations 30 -allow_congestion
+set guided 0
+foreach net [$block getNets] {
+  if {[llength [$net getGuides]] > 0} {
+    incr guided
+  }
+}
+if {$guided != $unwired} {
+  error "estimate_correlation: $guided nets globally routed, of $unwired taken off"
+}
+puts "CORR global route of $guided nets"
 estimate_parasitics -global_routing
 set routing [snapshot global_route]
 
