@@ -191,35 +191,48 @@ a broken design or input. We use these rules throughout:
        and ``peak`` equal wherever it is read. Fault: the whole condition
        stuck at 1, which moves the zone positions.
    * - 95, ``mad_msg``: read enable of estimate memory 0 stuck at 1
-     - Not proved. The memory is read in every cycle, and the proof shows that
-       the word is the same whenever the engine or the report uses it. It
-       rests on block rules. The collision rule is proved, but the
-       whole-block check that the report reads only while the loop is idle and
-       takes the word only two cycles after a read with VDD_MSG live was
-       undecided after two hours of PDR, which proved only the third rule, that a
-       live head means no VDD_MSG reset.
-     - ``mutant-95``: ``m95`` (two copies of ``mad_msg``, k-induction),
-       ``m95_collide`` (the wrapper's own rule on estimate memory 0, PDR) and
-       ``m95_report`` (the report uses the word only when stage 3 takes an
-       estimate beat) pass. ``m95_block`` gave no verdict. Faults that end in
-       a counterexample: the mutant against the wrapper's rule, a read enable
-       that serves the report only when it does not ask, and a trailer that
-       carries the word. The faults of ``m95_block`` (the loop busy after its
-       passes, a report that never reads, a head live in reset) are in the
-       target, but the first gave no counterexample in 40 minutes and the
-       others were not run.
+     - Proved equivalent. The memory is read in every cycle, and the proof
+       shows that the word is the same whenever the engine or the report uses
+       it. It rests on five block rules, all proved: the report reads
+       estimates only while the loop is idle, it takes the word only two
+       cycles after a read with VDD_MSG live, the VDD_MSG clock runs in those
+       two cycles, a live head means no VDD_MSG reset, and estimate memory 0
+       is never read and written in one cycle.
+     - ``mutant-95``: eight parts prove the first four rules (see the parts
+       table below), then ``m95_collide`` (the wrapper's own rule, PDR),
+       ``m95`` (two copies of ``mad_msg``, k-induction) and ``m95_report``
+       (the report uses the word only when stage 3 takes an estimate beat).
+       Each part has a fault run that ends in a counterexample.
    * - 96, ``mad_engine``: ``tag_last`` stuck at 1 at the scaler
-     - Survives, without a proof. Each candidate gives a result after every
-       PRB run, not only after its last. Each partial result writes an energy,
-       and maybe the accepted bit, into the candidate row, and the final result
-       of the same pass overwrites both before the report reads the row. A
-       proof has to show that the energy sum of a candidate only grows over
-       its runs and that no row is read during the passes, across
-       ``mad_msg``, ``mad_occasion`` and ``mad_report``. We have not written
-       it.
-     - No proof. The lockstep bench found no difference
-       (``tb/lockstep/run.py --mutant formal/mad_engine_m96.sv --module
-       mad_engine``).
+     - Proved equivalent. Each candidate gives a result after every PRB run,
+       not only after its last. A partial result writes its energy into the
+       candidate row, and when it accepts, the accepted bit and the pass as
+       well. The energy of a candidate is a sum of at most 64 powers of 26
+       bits, so it never wraps and only grows over the runs, and the final
+       result of the same pass follows before any other result and accepts
+       whenever a partial result did. It overwrites the row, and the accept
+       count of the pass counts the candidate once either way. A run that
+       VDD_MSG cuts short aborts its occasion, whose engine fields are never
+       reported, and the entry's rows are loaded again before any later use.
+       The proof rests on block rules, all proved. The engine starts once
+       per detection, for a head that owns the residual memories and has no
+       report yet, with the loop idle. The detector loads every row that it
+       reports and never writes the entry of a running engine, and the
+       report reads a row only for a valid head and below its count.
+     - ``mutant-96``: ``m96_writes`` (front end with the detector,
+       k-induction, depth 3), ``m96_reads`` (report, PDR) and ``m96_control``
+       (occasion control, VDD_MSG power and loop, PDR) prove the block rules
+       in formal/m96_block.sv, on the rules of the 95 parts. ``m96`` (two
+       copies of ``mad_msg``, k-induction, depth 2) proves the order of
+       partial and final results at the ports of ``mad_msg``, and
+       ``m96_rows`` (two copies of occasion control and report behind VDD_MSG
+       power and the clamps, each fed by its own copy of ``mad_msg``,
+       k-induction, depth 1) proves that the two blocks agree. Faults that end
+       in a counterexample: a detector that writes every candidate into row
+       0, a report that reads one row beyond the count, occasion control that
+       starts the engine again after its passes, the mutant with ``done_valid``
+       set when it leaves a VDD_MSG reset, and occasion control that counts
+       every accepted result.
    * - 97, ``mad_eng_scale``: reset value of ``product_valid`` inverted
      - Proved equivalent, on ``mad_msg``. After a VDD_MSG reset one stray part
        runs down the scaling pipeline. Its part number is 0, because a reset
@@ -235,15 +248,17 @@ a broken design or input. We use these rules throughout:
        of ``done_valid`` inverted.
    * - 100, ``mad_msg``: ``res_wr_addr[0]`` stuck at 1 in the macro 1 write
        enable of ingress
-     - Not proved. Every even residual word is also written into macro 1. The
-       proof shows that this changes nothing while the copy is overwritten
-       before macro 1 reads its row and never meets a read. That block rule was
-       undecided after two hours of PDR, which proved only that no copy meets a
-       read of macro 1.
-     - ``mutant-100``: ``m100`` (two copies of ``mad_msg``, with one row of
-       macro 1 followed in each) passes. ``m100_block`` gave no verdict.
-       Fault: ingress that never writes macro 1, which fails ``m100``. Its run
-       on ``m100_block`` is in the target but was not run.
+     - Proved equivalent. Every even residual word is also written into
+       macro 1. The proof shows that this changes nothing while the copy is
+       overwritten before macro 1 reads its row and never meets a read, and
+       that block rule is proved too. Once a stored DMRS section has ended
+       with every write in place, no row of its groups holds a stale copy.
+       The engine starts only after the section of its occasion ended that
+       way, and it reads only the rows of that section's groups.
+     - ``mutant-100``: six parts prove the block rule (see the parts table
+       below), then ``m100`` (two copies of ``mad_msg``, with one row of
+       macro 1 followed in each). Each part has a fault run that ends in a
+       counterexample, and ingress that never writes macro 1 fails ``m100``.
    * - 2, ``sram_256x128`` in ``u_re3``: read data also taken after a cycle
        with a read and a write
      - Proved equivalent. The block never reads and writes an RE memory in
@@ -265,12 +280,119 @@ a broken design or input. We use these rules throughout:
      - ``mutant-28``: k-induction. Fault: the register input of the clamps
        tied high as well.
 
-The proofs of 93, 11, 28, 2 and 97 pass and all their fault runs fail as
-they must. ``make -C formal proved proved-faults`` runs them in about two
-minutes. For 95 and 100 every part but the whole-block check passes, with its
-fault runs. The two whole-block checks ran two hours each without a
-verdict, so ``mutant-95`` and ``mutant-100`` are not proofs. Their targets
-stop each check after two hours.
+The proofs of all eight survivors (93, 11, 28, 2, 97, 95, 100 and 96) pass,
+and all their fault runs fail as they must. ``make -C formal proved
+proved-faults`` runs them in about 40 minutes on one core, of which mutant 96
+takes 30 (its proofs 10 minutes, its fault runs 19, most of that in the
+bounded run of ``m96_writes_fault``).
+
+The block rules of 95 and 100 gave no verdict as single whole-block checks
+after two hours of PDR each, so we split them into parts. A part keeps only
+the units its rule rests on and leaves every other unit's outputs free, bound
+only by rules that other parts prove at that unit's boundary. It asserts its
+own rule and assumes only rules proved in other parts, and the last part of
+each mutant derives the block rule from the others. The rules are in
+formal/m95_block.sv and formal/m100_block.sv, and the parts of 100 use the
+rules of the 95 parts as well.
+
+.. list-table:: Parts of the block rules of 95 and 100
+   :header-rows: 1
+   :widths: 18 26 42 14
+
+   * - Part
+     - Units kept
+     - Rule
+     - Engine
+   * - ``m95_head``
+     - occasion control
+     - The head fields hold while the head is valid, and a head with
+       accepted users has an engine run.
+     - PDR
+   * - ``m95_sections``
+     - ingress
+     - Section events come in order. A PRACH start needs a free RE buffer
+       and no open section, and a stored DMRS section needs free residual
+       memories and VDD_MSG ready.
+     - PDR
+   * - ``m95_detections``
+     - front end with the detector
+     - A detection starts only on a free candidate entry and ends once.
+     - k-induction, depth 3
+   * - ``m95_count``
+     - occasion control, front-end sequencer
+     - A head with accepted users has candidates.
+     - PDR
+   * - ``m95_reads``
+     - report
+     - Every report end has a valid head, and an estimate read follows a
+       cycle with a live head. Stage 3 takes an estimate word only two cycles
+       after a read with a live head, and a cycle after one with a live head.
+     - PDR
+   * - ``m95_loop``
+     - occasion control, VDD_MSG power, loop
+     - The loop is idle in every cycle after one with a live head, and a
+       live head means no VDD_MSG reset.
+     - PDR
+   * - ``m95_owned``
+     - occasion control, front-end sequencer
+     - The residual memories are owned, which runs the VDD_MSG clock, while
+       the head is live.
+     - PDR
+   * - ``m95_block``
+     - report, loop, VDD_MSG power
+     - The report reads estimates only while the loop is idle, and the
+       VDD_MSG clock runs in the two cycles from a report read to the use of
+       its word.
+     - PDR
+   * - ``m100_groups``
+     - occasion control, VDD_MSG power, loop
+     - The engine group count holds while the loop is busy.
+     - PDR
+   * - ``m100_reads``
+     - switched domain without lanes, scaler and sine ROM
+     - Macro 1 is read only while the loop is busy, and only in the rows of
+       the engine's groups.
+     - PDR
+   * - ``m100_fills``
+     - ingress, switched domain wrappers
+     - Residual writes come only from a stored DMRS section. Once such a
+       section has ended with every write in place, no row of its groups
+       holds a stale copy.
+     - k-induction, depth 4
+   * - ``m100_handover``
+     - occasion control, front-end sequencer, VDD_MSG power, loop
+     - A started engine belongs to the head occasion, which owns the
+       residual memories and whose DMRS section ended without errors.
+     - PDR
+   * - ``m100_starts``
+     - as ``m100_handover``
+     - The loop starts only after the section of the owner ended with every
+       write in place, and for the same groups.
+     - k-induction, depth 3
+   * - ``m100_block``
+     - loop, VDD_MSG power
+     - No stale copy is read, and no copy meets a read of macro 1.
+     - PDR
+
+Two of the 95 parts rest on each other. ``m95_reads`` assumes that a head
+with accepted users has candidates and proves that every report end has a
+valid head. ``m95_count`` proves the first rule only up to the first report
+end without a valid head. A first violation of either rule would need an
+earlier violation of the other, so both hold.
+
+The miter of 95 counts cycles of the VDD_MSG clock, while the block rules
+count core cycles, so the clock rule of ``m95_block`` is new. The earlier
+whole-block check did not have it.
+
+Register arrays start at zero in these parts, as every other register does.
+The earlier whole-block check of 100 followed a row that changed in every
+cycle, because read_slang leaves an ``anyconst`` wire undriven. ``block.py``
+now turns such a wire into a constant. Two cover runs outside the targets
+reached an engine run with accepted users under the assumptions of
+``m95_count``, and a loop start under those of ``m100_starts``. The fault run
+of ``m100_starts`` (a loop that stays busy after its passes) fails the
+part's lemmas on the loop, not the start rule itself, because ingress is cut
+there.
 
 The sign-off still counts every one of them as a survivor, since its own
 proof works on the whole block for about a minute. Our run of ``signoff run
@@ -291,14 +413,24 @@ Known weaknesses
 * An error of one LSB in the engine arithmetic reaches the report only by
   chance. The ``crowded`` case shows the one such mutant we know of, and
   others of its kind may still pass.
-* The sign-off still counts mutants 2, 11, 28, 93 and 97 as survivors, since
-  its own proof covers the whole block for about a minute. Mutant 96 has no
-  proof, and the whole-block rules that the proofs of 95 and 100 assume are
-  undecided.
+* The sign-off still counts mutants 2, 11, 28, 93, 95, 96, 97 and 100 as
+  survivors, since its own proof covers the whole block for about a minute.
+* The block rules of 96 assume the rules that ``m95_head``,
+  ``m95_sections``, ``m95_detections``, ``m95_count`` and ``m95_reads``
+  prove. ``mutant-96`` alone does not run those parts again, while ``make -C
+  formal proved`` runs them in ``mutant-95`` first. ``m96`` counts
+  cycles of the VDD_MSG clock, and ``m96_rows`` follows its results only in
+  core cycles whose clock gate is open, which rests on the model of the
+  kit's clock-gating cell.
+* The fault run of ``m96`` is a stray result after a VDD_MSG reset. A fault
+  that gives the partial results of a candidate to the next candidate shows
+  only after about 180 cycles (the DMRS signs, then a PRB run), and our short
+  PDR and BMC runs on it gave no verdict, so it is not in the target.
 * The mutant proofs start every register at zero. A start in which both
   copies hold the same other values before their first reset is not covered.
 * The lockstep bench starts every register at zero and drives random
-  traffic, so for mutant 96 it is evidence, not a proof.
+  traffic, so its finding on mutant 96 is evidence. The formal proof is
+  what covers that mutant.
 * Hang verdicts of the mutants check depend on the load of the machine,
   because the workload, transfer and resets runs come near the limit of 10 s
   of CPU time once a mutant is selected. Shorter runs would make them

@@ -21,6 +21,8 @@ def main():
     parser.add_argument('--depth', type=int, default=4)
     parser.add_argument('--no-trace', action='store_true')
     parser.add_argument('--timeout', type=int, default=0, help='seconds before the run counts as undecided')
+    parser.add_argument('--define', default='', help='macros defined when the design is read, comma separated')
+    parser.add_argument('--zero-memories', action='store_true', help='register arrays start at zero like the other registers')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
 
@@ -55,6 +57,7 @@ def main():
 
     sources = [source(path) for path in files if os.path.splitext(os.path.basename(path))[0] not in cut]
     checks = [os.path.abspath(path) for path in args.checks.split(',')]
+    defines = ''.join('-D %s ' % macro for macro in args.define.split(',') if macro)
 
     # SBY
     options = ['mode ' + args.mode]
@@ -68,7 +71,11 @@ def main():
               'read_verilog -sv ' + cells]
     if cut:
         script.append('read_verilog -sv -lib ' + stubs)
-    script += ['read_slang -Wno-undefined-param-override --top %s %s %s' % (design['top'], ' '.join(sources), ' '.join(checks)),
+    script += ['read_slang -Wno-undefined-param-override %s--top %s %s %s' % (defines, design['top'], ' '.join(sources), ' '.join(checks)),
+               # read_slang leaves an anyconst wire undriven or drives it with x, which would
+               # otherwise become a free input in every cycle
+               'setundef -undriven -anyconst a:anyconst',
+               'setundef -anyconst a:anyconst %ci1',
                # the checks of the RTL itself are left out, only the bound checkers count
                'chformal -remove a:src=*/rtl/* a:src=*/faults/*',
                'cutpoint -blackbox',
@@ -78,8 +85,10 @@ def main():
                'formalff -declockgate',
                # logic that feeds no check and no assumption goes
                'delete -output %s/o:*' % design['top'],
-               'opt_clean -purge',
-               'setundef -zero -init',
+               'opt_clean -purge']
+    if args.zero_memories:
+        script.append('memory_map')
+    script += ['setundef -zero -init',
                'async2sync',
                'dffunmap']
     sby = ['[options]'] + options + ['', '[engines]', args.engine, '', '[script]'] + script

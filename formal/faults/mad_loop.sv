@@ -1,4 +1,4 @@
-// Bad input for m95_block: the loop stays busy after its passes end.
+// Bad input for m95_loop and m100_starts: the loop stays busy after its passes end.
 module mad_loop (
   input  wire         clk,
   input  wire         rst,

@@ -1,4 +1,4 @@
-// Bad input for m95_block: the head counts as live without VDD_MSG ready.
+// Bad input for m95_loop: the head counts as live without VDD_MSG ready.
 module mad_occasion (
   input  wire         clk,
   input  wire         rst,

@@ -1,4 +1,4 @@
-// Bad input for m95_block: the report never reads the estimate memory for its estimate beats.
+// Bad input for m95_reads: the report never reads the estimate memory for its estimate beats.
 module mad_report (
   input  wire         clk,
   input  wire         rst,
