@@ -5,10 +5,14 @@ Nuthatch-MAD is placed four times on the chip, once per carrier. The four
 instances are the same hard block. Each has its own VDD_MSG rail, switched by
 the chip's power controller, and all of them share VDD and VSS. The figures
 below come from the signed-off layout of run 9 (layout of e3c442b with the ECO
-of ba3d6a0). The release run of 1.0 (run 10, commit 6c799ed) rebuilt it from
-a clean checkout, and its databases are byte for byte the same, so every
-figure holds for the released views. The view checks quoted below ran in
-run 10.
+of ba3d6a0), whose placement, clock tree and wires the release runs rebuilt
+from clean checkouts. Release 1.0 (run 10, commit 6c799ed) gave the same
+databases byte for byte. Release 1.1 (run 12, commit aa9fffe) ends with the
+full ECO, which swaps 14 cells, adds 28 hold buffers and routes 55 signal
+nets again, and changes no clock, supply or port wire. The figures for the
+outline, bumps, grid, IR drop, insertion delay, port skew and scan chains
+therefore hold for the views of release 1.1, and sign-off measured them again
+in run 12. The view checks quoted below ran in run 12.
 
 Outline and orientation
 -----------------------
@@ -493,7 +497,7 @@ views-read-fault``):
 * ``make views-read`` reads each corner's late and early models into
   OpenSTA around a one-instance wrapper and compares the setup and hold
   slack of every port, both edges, with the block's own timing at that
-  corner. In run 10 they agreed within 0.001 ps at both corners.
+  corner. In run 12 they agreed within 0.001 ps at both corners.
 * It also reads the netlist with each corner's SPEF and each mode's SDC into
   OpenSTA. Every driver with loads must be annotated, the SDC must load
   without a warning, and the endpoints left unconstrained must be exactly
@@ -546,11 +550,11 @@ every arc that passes a memory, and the memories' power, is an estimate. The
 block's SDC derates memory arcs by 10% and every other arc by 5%. Neither
 derate is in the Liberty models, so the chip must add both.
 
-These points remain open on run 9:
+These points remain open on release 1.1:
 
-* Hold at FF keeps 1.2 ps, on ``scan_in[6]`` to a core chain's scan input, in
-  every mode. Port-register skew is 48.6 ps of 50.9 ps. Neither has
-  margin.
+* Port-register skew is 48.6 ps of 50.9 ps, with little margin. Hold at FF
+  keeps 7.5 ps in every mode, on a ``reg_clk`` to ``core_clk`` path inside
+  the block.
 * The tree's own pins are not judged by sign-off. Three leaf buffers in the
   channel between RE1 and RE2 read up to 93 ps of slew at their inputs at TT,
   and the memory clock pins up to 91.8 ps (``u_prof0``). The register clock

@@ -1,10 +1,18 @@
-Nuthatch-MAD 1.0
+Nuthatch-MAD 1.1
 ================
 
-Nuthatch-MAD 1.0 is the MsgA detector block, hardened flat in ASAP7 at
+Nuthatch-MAD 1.1 is the MsgA detector block, hardened flat in ASAP7 at
 983.04 MHz, with the switched VDD_MSG domain. It is released at commit
-6c799ed. The RTL is the frozen one of 2e3afaf with one later change
+aa9fffe. The RTL is the frozen one of 2e3afaf with one later change
 (ae6ed4a, the ``m_axis_tlast`` reset).
+
+Release 1.1 differs from release 1.0 (commit 6c799ed) in its ECO stage
+alone. The full ECO (flow/eco.tcl) now runs on the routed database. It swaps
+three cells to SLVT for setup and eleven drivers for slew, adds 28 hold
+buffers where any mode keeps less than 8 ps of hold, and routes only the 55
+nets that changed. Setup at SS rises from +18.9 to +30.2 ps and hold at FF
+from +1.2 to +7.5 ps. Placement, the clock tree and every other wire are
+those of release 1.0.
 
 Views
 -----
@@ -19,7 +27,7 @@ To build them, link ``build/`` to a folder outside the checkout and run:
 
 * ``make signoff``: the flow to GDS on 12 threads, the views with their
   read-back, the project's checks with their faults and ``signoff run``. It
-  ends with ``signoff: N passed, N failed`` and took 1 hour 50 minutes on a
+  ends with ``signoff: N passed, N failed`` and took 2 hours 4 minutes on a
   15-core machine.
 * ``make views``: the views alone, from the routed database in ``build/``.
   ``make views-check`` and ``make views-read`` then read them back.
@@ -27,25 +35,23 @@ To build them, link ``build/`` to a folder outside the checkout and run:
 Figures
 -------
 
-The figures come from the release run (run 10): one ``make signoff`` from a
-clean checkout of 6c799ed with an empty build folder, which ended
-"signoff: 24 passed, 0 failed" with "SIGNOFF PASS nuthatch_mad: 28 passed",
-and ``signoff run --release`` on the same build, which ended
-"SIGNOFF PASS nuthatch_mad: 28 passed". Its databases are byte for byte those of the sixth full
-pass after its ECO (run 9).
+The figures come from the release run (run 12): one ``make signoff`` from a
+clean checkout of aa9fffe with an empty build folder, which ended
+"signoff: 24 passed, 0 failed" with "SIGNOFF PASS nuthatch_mad: 29 passed", and ``signoff run --release`` on
+the same build, which ended "SIGNOFF PASS nuthatch_mad: 29 passed".
 
-.. list-table:: Main sign-off figures, run 10
+.. list-table:: Main sign-off figures, run 12
    :header-rows: 1
 
    * - Item
      - Limit
-     - Run 10
+     - Run 12
    * - Setup at SS, ``func`` and ``msg_off``
      - 0 ps
-     - +18.9 ps
+     - +30.2 ps
    * - Hold at SS, TT and FF, every mode
      - 0 ps
-     - +12.8, +7.1 and +1.2 ps
+     - +32.4, +20.2 and +7.5 ps
    * - Port-register skew at SS
      - 50.9 ps
      - 48.6 ps
@@ -86,12 +92,11 @@ pass after its ECO (run 9).
 Known issues
 ------------
 
-* Hold at FF keeps 1.2 ps (``scan_in[6]`` into a core chain) and port skew
-  48.6 ps of 50.9 ps, so neither has margin. Both rest on the flow's 45 ps
-  ``reg_clk`` source latency, which corrects the placement and global-route
-  estimates that put ``reg_clk`` 46 to 54 ps early against the extraction.
-  The correction was fitted to two passes and needs a new fit after any
-  change to the clock tree.
+* Port skew is 48.6 ps of 50.9 ps at SS, with little margin. It rests on
+  the flow's 45 ps ``reg_clk`` source latency, which corrects the placement
+  and global-route estimates that put ``reg_clk`` 46 to 54 ps early against
+  the extraction. The correction was fitted to two passes and needs a new
+  fit after any change to the clock tree. Hold at FF keeps 7.5 ps.
 * Three leaf buffers of ``core_clk`` read 93 ps of slew at their inputs at
   TT, and the memory clock pins up to 91.8 ps. The leaves sit in the channel
   between RE1 and RE2, about 100 um from the BUFx8 that drives them. Sign-off
@@ -103,19 +108,13 @@ Known issues
   must apply them.
 * ASAP7 has one set of extraction rules, so the slow and fast SPEF files hold
   the same values.
-* The full ECO (``MAD_ECO=1``) is not part of the released flow, which
-  swaps 11 drivers to SLVT and changes no wire. On the released routed
-  database the full ECO routed clean and raised FF hold to 7.5 ps in every
-  mode and passed the sign-off checks that were run on it, but no whole
-  ``make signoff`` has run with it.
 * The Liberty views are written by ``write_timing_model``, which builds
   every output arc from the latest path. The early (``_min``) models are
   derived by shifting those arcs to the earliest arrival, and their tables
   keep the late path's input slew. The order of some timing groups changes
   between sessions, so the files are not repeatable byte for byte.
-* Eight mutants of the sign-off's draw survive. Five are proved equivalent.
-  For two (95 and 100) one whole-block rule each stays undecided, and one
-  (96) has no proof. A lockstep bench of 80 million cycles each found no
-  difference at the ports.
+* The sign-off counts eight mutants of its draw as survivors. All eight are
+  proved equivalent in formal/, the proofs of 95, 96 and 100 on block rules
+  that are proved in parts (the verification note, "Coverage and mutants").
 * The power-down fault run names no net after "the first of them" in its
   failure message.

@@ -239,3 +239,23 @@ last full sign-off run, written by ``make signoff-full SIGNOFF_ARGS=--record``.
      - 0 after detailed routing
      - 52.4% of 43,768 um2; databases equal to run 9's after its ECO
      - release_1_0.rst
+   * - full ECO in the flow, one ``make signoff`` from a clean checkout with an empty build folder, then ``signoff run --release`` (run 11)
+     - ae6ed4a (flow of 649d5e3)
+     - GDS, views and their read-back, every group of ``make signoff``; SIGNOFF PASS, but ``estimate-correlation`` failed (EST-0005); ``--release``: SIGNOFF PASS nuthatch_mad: 29 passed
+     - +30.2 at sign-off
+     - 0 at sign-off
+     - +7.5 ps at FF in every mode
+     - 0
+     - 0 after the ECO's detailed routing
+     - 52.4% of 43,768 um2; 3 setup and 11 slew swaps, 28 hold buffers
+     - release_1_1.rst
+   * - release 1.1, one ``make signoff`` from a clean checkout with an empty build folder, then ``signoff run --release`` (run 12)
+     - ae6ed4a (flow of aa9fffe)
+     - GDS, views and their read-back, every group of ``make signoff``: ``signoff: 24 passed, 0 failed``, SIGNOFF PASS; ``--release``: SIGNOFF PASS nuthatch_mad: 29 passed
+     - +30.2 at sign-off
+     - 0 at sign-off
+     - +7.5 ps at FF in every mode, from ``u_regs.det_thr[0]``
+     - 0
+     - 0 after the ECO's detailed routing
+     - 52.4% of 43,768 um2; databases equal to run 11's
+     - release_1_1.rst

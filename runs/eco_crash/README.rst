@@ -571,3 +571,13 @@ What failed or was left unchecked in this round
   record checks and the project's own scripts other than the floorplan and
   clamp rules were not run on it, and no whole ``make signoff`` has run with
   ``MAD_ECO=1``.
+
+The ECO in the flow
+-------------------
+
+From 649d5e3 the full ECO is the flow's ECO stage (``MAD_ECO=0`` keeps the
+swap-only ECO). Runs 11 and 12 were whole ``make signoff`` runs with it, on
+12 threads from clean checkouts (release_1_1.rst). Their routed databases
+before the ECO were run 10's, and the stage made the changes of ``eco_4``
+with 0 violations after detailed routing, in 773 and 798 s. Every sign-off check
+then passed, with setup +30.2 ps and hold +7.5 ps at FF in every mode.

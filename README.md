@@ -9,56 +9,57 @@ channel estimates leave on a 128-bit AXI4-Stream. The block is hardened flat in
 ASAP7 at 983.04 MHz, and the estimate-and-cancel side sits on the switched
 supply VDD_MSG.
 
-![Placed and routed layout, release 1.0 (run 10)](runs/final_placement.png)
+![Layout of release 1.1 (run 12): memories blue, VDD_MSG cells tan in the fence, always-on cells grey, M7 bands pale blue](runs/final_layout.png)
 
-**Status: signed off, release 1.0 (commit 6c799ed).** RTL frozen at
+**Status: signed off, release 1.1 (commit aa9fffe).** RTL frozen at
 2e3afaf, with one change after freeze (ae6ed4a, the `m_axis_tlast` reset,
-from the four-state simulation). The release run (run 10,
-runs/release_1_0.rst) was one `make signoff` from a clean checkout of
-6c799ed with an empty build folder: the flow to GDS, the views with their
-read-back, every project script with its fault, and `signoff run` on every
-group, mode and corner. It ended "signoff: 24 passed, 0 failed" and
-"SIGNOFF PASS nuthatch_mad: 28 passed", and `signoff run --release` on the
-same build ended "SIGNOFF PASS nuthatch_mad: 28 passed". The pending list is empty. Its databases
-are byte for byte those of the sixth full pass after its ECO (run 9,
-runs/full_pass_6.rst), so every figure below is that run's as well. The
-figures come from run 10 (commit 6c799ed).
+from the four-state simulation). The release run (run 12,
+runs/release_1_1.rst) was one `make signoff` from a clean checkout of
+aa9fffe with an empty build folder: the flow to GDS with the full ECO, the
+views with their read-back, every project script with its fault, and
+`signoff run` on every group, mode and corner. It ended "signoff: 24 passed, 0 failed" and
+"SIGNOFF PASS nuthatch_mad: 29 passed", and `signoff run --release` on the
+same build ended "SIGNOFF PASS nuthatch_mad: 29 passed". The pending list is empty.
+Release 1.1 differs from release 1.0 (run 10, commit 6c799ed) only in its ECO
+stage. The figures come from run 12 (commit aa9fffe). The commits after
+aa9fffe change only documents, run records, the layout picture and the
+mutant proofs in formal/, none of which `make signoff` builds.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, SS | 0 ps | +18.9 ps in `func` and `msg_off`, +3,498 ps in `scan_shift` | release run (run 10), `signoff` slack | 6c799ed |
-| Hold, every mode and corner | 0 ps | +12.8 ps at SS, +7.1 at TT, +1.2 at FF, the same path (`scan_in[6]`) in every mode | release run (run 10), `signoff` slack | 6c799ed |
-| Port-register skew | 50.9 ps | 48.6 ps at SS | release run (run 10), `signoff` clocks | 6c799ed |
-| Clock slew at the registers | 60 ps at TT | 46.9 ps (70.3 ps at SS) | release run (run 10), `signoff` clocks and `make clock-slew` | 6c799ed |
-| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 285.7 ps at SS against 320 ps (323.7 ps on 3 pins without the ECO's swaps, run 9 at e3c442b) | release run (run 10), `signoff` electrical | 6c799ed |
-| `core_clk` and `reg_clk` balance | balanced | mean arrival at SS 357.7 and 368.9 ps, extracted | release run (run 10), `make estimate-correlation` | 6c799ed |
-| Occasion cycles, full workload | at most 491,520 | 340,782 | release run (run 10), `signoff` bench, run `workload` | 6c799ed |
-| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | release run (run 10), `make residual-latency` on the RTL, in `make signoff` | 6c799ed |
-| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.69%, VDD_MSG 2.20%, VSS 2.15% | release run (run 10), `signoff` ir | 6c799ed |
-| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.74%, VDD_MSG 2.70%, VSS 2.80% | release run (run 10), `make grid-model` on the release run's placement | 6c799ed |
-| SLVT share | at most 32% of cells | 5.43% (4,701 of 86,618) | release run (run 10), `make slvt-share` on the final database | 6c799ed |
-| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | release run (run 10), `make floorplan-final`, `signoff` goals | 6c799ed |
-| Utilization | 53% | 52.4% of 43,768 um2 (cells and macros, fill left out) | release run (run 10), `make floorplan-final` | 6c799ed |
-| Global-route overflow | 0 | 0 | release run (run 10) | 6c799ed |
-| Routing rules | 0 violations | 0 | release run (run 10), `signoff` routing | 6c799ed |
-| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | release run (run 10) | 6c799ed |
-| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | release run (run 10) | 6c799ed |
-| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | release run (run 10), `make scan-sim` on the final netlist | 6c799ed |
-| Four-state reset | no control output unknown | passes | release run (run 10), `make fourstate-sim` on the final netlist | 6c799ed |
-| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | release run (run 10), `make powerdown-sim` on the final netlist | 6c799ed |
-| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | release run (run 10), `make domain-final` | 6c799ed |
-| Floorplan and scan rules on the routed database | all | 11 of 11 | release run (run 10), `make floorplan-final` | 6c799ed |
-| Coverage, lines and branches | 90% | 99.4% and 98.1% | release run (run 10), `signoff` coverage | 6c799ed |
-| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst) | release run (run 10), `signoff` mutants | 6c799ed |
+| Setup, every mode, SS | 0 ps | +30.2 ps in `func` and `msg_off`, +3,498 ps in `scan_shift` | release run (run 12), `signoff` slack | aa9fffe |
+| Hold, every mode and corner | 0 ps | +32.4 ps at SS, +20.2 at TT, +7.5 at FF, the same path (`u_regs.det_thr[0]` to `u_ingress.occ_copy[24]`) in every mode | release run (run 12), `signoff` slack | aa9fffe |
+| Port-register skew | 50.9 ps | 48.6 ps at SS | release run (run 12), `signoff` clocks | aa9fffe |
+| Clock slew at the registers | 60 ps at TT | 46.9 ps (70.3 ps at SS) | release run (run 12), `signoff` clocks and `make clock-slew` | aa9fffe |
+| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 285.7 ps at SS against 320 ps (the ECO swaps 11 drivers of pins over 288 ps to SLVT) | release run (run 12), `signoff` electrical | aa9fffe |
+| `core_clk` and `reg_clk` balance | balanced | mean arrival at SS 357.7 and 369.0 ps, extracted | release run (run 12), `make estimate-correlation` | aa9fffe |
+| Occasion cycles, full workload | at most 491,520 | 340,782 | release run (run 12), `signoff` bench, run `workload` | aa9fffe |
+| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | release run (run 12), `make residual-latency` on the RTL, in `make signoff` | aa9fffe |
+| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.69%, VDD_MSG 2.20%, VSS 2.15% | release run (run 12), `signoff` ir | aa9fffe |
+| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.74%, VDD_MSG 2.70%, VSS 2.80% | release run (run 12), `make grid-model` on the release run's placement | aa9fffe |
+| SLVT share | at most 32% of cells | 5.43% (4,704 of 86,646) | release run (run 12), `make slvt-share` on the final database | aa9fffe |
+| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | release run (run 12), `make floorplan-final`, `signoff` goals | aa9fffe |
+| Utilization | 53% | 52.4% of 43,768 um2 (cells and macros, fill left out) | release run (run 12), `make floorplan-final` | aa9fffe |
+| Global-route overflow | 0 | 0 | release run (run 12) | aa9fffe |
+| Routing rules | 0 violations | 0 | release run (run 12), `signoff` routing | aa9fffe |
+| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | release run (run 12) | aa9fffe |
+| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | release run (run 12) | aa9fffe |
+| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | release run (run 12), `make scan-sim` on the final netlist | aa9fffe |
+| Four-state reset | no control output unknown | passes | release run (run 12), `make fourstate-sim` on the final netlist | aa9fffe |
+| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | release run (run 12), `make powerdown-sim` on the final netlist | aa9fffe |
+| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | release run (run 12), `make domain-final` | aa9fffe |
+| Floorplan and scan rules on the routed database | all | 11 of 11 | release run (run 12), `make floorplan-final` | aa9fffe |
+| Coverage, lines and branches | 90% | 99.4% and 98.1% | release run (run 12), `signoff` coverage | aa9fffe |
+| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the eight survivors are proved equivalent in formal/, and the sign-off counts a hung mutant run as caught, see doc/verification.rst) | release run (run 12), `signoff` mutants | aa9fffe |
 
 The `signoff` figures come from the `signoff run` inside the release run's
 `make signoff` (build/signoff/full). Power at the peak-workload window is
 114.2 mW (fakeram power is an estimate). runs/signoff.csv holds these
-figures, and the run's `record` check found all 17 equal to it. The same run
-counted 5,890 hold buffers, 2 of them on paths within 50 ps of setup at SS
-(`make hold-buffers`).
+figures, written by a `signoff run --record` on the release run's build. The
+same run counted 5,918 hold buffers, 2 of them on paths within 50 ps of setup
+at SS (`make hold-buffers`).
 
 ## Documents
 
@@ -69,7 +70,7 @@ counted 5,890 hold buffers, 2 of them on paths within 50 ps of setup at SS
 | doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
 | doc/verification.rst | Model, cases, testbench runs, coverage and mutants |
 | doc/integration.rst | Notes for chip integration: outline, bands, bumps, placement of the four instances, power sequence, clocks, budgets, scan and the hand-off views |
-| doc/release.rst | Release 1.0: commit, views, figures and known issues |
+| doc/release.rst | Release 1.1: commit, views, figures and known issues |
 | runs/ | Table of runs and records of the runs that decided something |
 
 ## Build and test
@@ -88,8 +89,9 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 | `make model-test` | Hand-computed model checks and the model against every case |
 | `make cases` | Regenerates tests/cases |
 | `make flow-place` | Synthesis, floorplan and placement |
-| `make flow-report` | Placed timing, congestion, utilization and the layout picture |
-| `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps. The ECO stage swaps drivers near the slew limit to their SLVT twins; `MAD_ECO=1` runs the full ECO (flow/eco.tcl) instead |
+| `make flow-report` | Placed timing, congestion, utilization and a picture of the placement |
+| `make layout-picture` | The picture above, drawn from the final database into runs/final_layout.png |
+| `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps. The ECO stage (flow/eco.tcl) swaps flavours for setup and slew, adds hold buffers in every mode and routes only the changed nets; `MAD_ECO=0` runs the swap-only ECO of release 1.0 |
 | `make signoff` | The flow to GDS on 12 threads (`SIGNOFF_FLOW_THREADS`; results repeat only at a fixed count), then the views with their checks, the project's scripts with their faults and `signoff run` in seven parallel groups, and after `signoff run` the clock-slew, estimate-correlation and hold-buffer reports and the read-back of the views. Ends with `signoff: N passed, N failed`. About two hours on a 15-core machine |
 | `make clock-slew`, `make estimate-correlation`, `make hold-buffers` | Reports on the sign-off extraction in build/signoff/full: worst clock slew by tree, kind of pin and corner; clock arrivals and wire capacitance of the placement and global-route estimates against the extraction; hold buffers left and those within 50 ps of setup at SS |
 | `make views` | The hand-off views from the routed database into build/views (doc/integration.rst, "Hand-off views") |
@@ -99,32 +101,29 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 Nothing stands in signoff/pending. These points remain:
 
-* Hold at FF keeps 1.2 ps and port skew 48.6 ps of 50.9 ps: neither has
-  margin. The flow's clock correction (a 45 ps `reg_clk` source latency) is
+* Port skew is 48.6 ps of 50.9 ps at SS, with little margin. It rests on
+  the flow's clock correction (a 45 ps `reg_clk` source latency), which is
   fitted to two passes' correlation and would need a new fit after a change
-  to the tree.
-* The full ECO (flow/eco.tcl, `MAD_ECO=1`) is not part of the released
-  flow, which keeps the swap-only ECO. On the released routed database (run
-  `eco_4`, flow of e493e42, runs/eco_crash/README.rst) it
-  routed clean and raised setup to +30.2 ps and FF hold to +7.5 ps in every
-  mode, with 14 swaps and 28 hold buffers, and passed the sign-off's slack,
-  routing, placement, electrical, clocks, DRC, LVS, grid, structure,
-  equivalence, power, IR, gate-level and RTL-match checks and the fence and
-  clamp rules. No whole `make signoff` has run with it
-  (runs/eco_crash/README.rst). `repair_timing` on a fully wired database
-  crashes in OpenROAD's global router unless an incremental global route is
-  open, and the timer aborts when `scan_shift` is read with another mode.
+  to the tree. Hold at FF keeps 7.5 ps, on a `reg_clk` to `core_clk` path.
+* The ECO runs after routing, on a fully wired database. `repair_timing`
+  there crashes in OpenROAD's global router unless an incremental global
+  route is open, and the timer aborts when `scan_shift` is read with another
+  mode, so the stage times each mode in a session of its own and bounds the
+  ports against both clocks (runs/eco_crash/README.rst). `MAD_ECO=0` keeps
+  the swap-only ECO of release 1.0.
 * The tree's own pins are not judged by sign-off: three leaf buffers in the
   channel between RE1 and RE2 read 93 ps at their inputs at TT, and the
   memory clock pins up to 91.8 ps.
 * The fence's cells fill 24.8% of its free area against 42.1% outside it.
   doc/plan.rst gives the reasons for its size; a smaller fence has not been
   tried.
-* Eight mutants of the sign-off's draw survive. Five are proved equivalent
-  (`make mutant-proofs`, with a fault run for each proof). For 95 and 100
-  one whole-block rule each stays undecided after two hours, and 96 has no
-  proof. A lockstep bench of 80 million cycles a mutant found no difference
-  at the ports for any of them (doc/verification.rst).
+* The sign-off still counts eight mutants of its draw as survivors, since
+  its own proof covers the whole block for about a minute. All eight are
+  proved equivalent in formal/ (`make mutant-proofs`, each proof with fault
+  runs that end in counterexamples). The proofs start every register at
+  zero, and those of 95, 96 and 100 rest on block rules proved in parts,
+  each part assuming only rules that other parts prove
+  (doc/verification.rst).
 * Figures for the memories rest on fakeram views with a typical corner only,
   so their timing and power are estimates. The Liberty views carry neither
   the memories' 10% derate nor the block's 5%.
