@@ -120,11 +120,11 @@ sign-off figure is the same. The estimate-correlation report now ran::
 A separate ``signoff run --record`` on the same build wrote runs/signoff.csv,
 since the command refuses ``--release`` and ``--record`` in one run.
 It ended "SIGNOFF PASS nuthatch_mad: 28 passed", with ``record`` not
-applicable in a run that writes the record, and changed four figures of the
+applicable in a run that writes the record, and changed five figures of the
 file: setup and hold slack, cell area and wire length, and power, which now
 carries one more digit (114.232 mW).
 
-The ECO took 798 s here against 773 s in run 11, because a landing check of
+The ECO took 798 s here against 773 s in run 11, while a landing check of
 the same commit ran on four cores beside it. Its results were the same.
 
 Against release 1.0
