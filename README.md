@@ -101,7 +101,7 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 Nothing stands in signoff/pending. These points remain:
 
-* Port skew is 48.6 ps of 50.9 ps at SS, with little margin. It rests on
+* Port skew is 48.6 ps of 50.9 ps at SS in run 12, with little margin. It rests on
   the flow's clock correction (a 45 ps `reg_clk` source latency), which is
   fitted to two passes' correlation and would need a new fit after a change
   to the tree. Hold at FF keeps 7.5 ps, on a `reg_clk` to `core_clk` path.
@@ -112,9 +112,10 @@ Nothing stands in signoff/pending. These points remain:
   ports against both clocks (runs/eco_crash/README.rst). `MAD_ECO=0` keeps
   the swap-only ECO of release 1.0.
 * The tree's own pins are not judged by sign-off: three leaf buffers in the
-  channel between RE1 and RE2 read 93 ps at their inputs at TT, and the
-  memory clock pins up to 91.8 ps.
-* The fence's cells fill 24.8% of its free area against 42.1% outside it.
+  channel between RE1 and RE2 read 93.4 ps at their inputs at TT, and the
+  memory clock pins up to 91.8 ps (run 12, `make clock-slew`).
+* The fence's cells fill 24.8% of its free area against 42.1% outside it
+  (run 12, `make floorplan-final`).
   doc/plan.rst gives the reasons for its size; a smaller fence has not been
   tried.
 * The sign-off still counts eight mutants of its draw as survivors, since
