@@ -218,8 +218,11 @@ findings were fixed before any run.
      - high
      - The latency goes only with a clock-wire estimate fitted to the
        extraction, under which the balance reads the gap within 10 ps of
-       the extraction (8.0 ps on release 1.1). ``scan_in[11]`` stays held
-       against ``core_clk``'s mean arrival in the flow.
+       the extraction (8.0 ps on release 1.1). On the rebuilt tree of run 14
+       the balance read it 12.4 ps off, so the flow carries a refitted
+       12.4 ps latency on ``reg_clk`` again (doc/plan.rst, Clock-wire
+       estimate). ``scan_in[11]`` stays held against ``core_clk``'s mean
+       arrival in the flow.
      - ``make estimate-correlation`` (wire delay and the fit, on the final
        database and after the tree); hold in ``scan_shift`` at FF in the
        release run

@@ -427,8 +427,8 @@ and split two nets, among them the net that fed eleven leaf buffers from
 (34.6, 86.0) um.
 
 The clock wires above the leaves then take the fitted estimate of the next
-subsection, and ``reg_clk`` is balanced with ``core_clk`` on it, with no
-source latency of the flow's own.
+subsection, and ``reg_clk`` is balanced with ``core_clk`` on it, with a
+source latency of the flow's own of 12.4 ps on ``reg_clk`` (next subsection).
 
 Hold is repaired to 5 ps at the repairs after the tree and at global route,
 on estimates, and to 10 ps by the ECO on its own extraction of the routed
@@ -441,6 +441,32 @@ buffers on release 1.1's placement. A trial of the ECO's removal at 12 ps
 on release 1.1's routed database took out 2,006 cells, routed 3,289 nets
 again in 44 minutes with 5 violations left, and read one endpoint 12.5 ps
 below its estimate after routing, which set the 20 ps.
+
+The 5 ps before routing leaves the ECO many endpoints: on the tree of run 14
+it inserted 783 buffers, one for each endpoint under 10 ps on its extraction.
+A wider margin at global route would move them ahead of routing, but on that
+tree a 15 ps margin met 3,914 endpoints at global route against 266 at 5 ps
+(run 15), which would take the count past the release 1.2 target of 2,959
+cells. The margin therefore stays at 5 ps and the ECO does the rest, where
+the extraction reads most of those endpoints above 10 ps.
+
+The ECO routes its nets with every other net held as special wiring, and the
+detailed router then counts no violation where a new route meets held metal
+by the technology LEF's end-of-line and corner-spacing rules. In run 14 it
+counted none on 1,869 nets while the sign-off's routing check found 52
+markers on them. Once the held nets are plain nets again the router's own
+checker finds them, so the ECO runs that checker over tiles of 20 um about
+its nets, in four sessions side by side, confirms each marker in a box 1 um
+larger than the marker (the checker reports false markers at its tiles'
+edges), and routes the nets at each confirmed marker again, both sides plain
+and every other net held, for at most three rounds (flow/eco_drc.tcl).
+Checker sessions hold about 6 GB each, and the ECO's own session keeps about
+30 GB after its router, so the number of sessions also fits the memory that
+is available. The ECO's search for a clear site for each new cell meets the
+held metal and the cells through a 10 um grid of bins; on run 14's database
+this gives the same sites as the search over every shape and cell, and took
+the stage's siting from about 4 s to about 1.5 s a cell (run 16,
+runs/eco_check.rst).
 
 Clock-wire estimate
 ~~~~~~~~~~~~~~~~~~~
@@ -542,9 +568,9 @@ would make the balance land on the extraction's gap.
 With the fitted setting every mean is within 6 ps of the extraction, and the
 latency to match is 8.0 ps, inside the 10 ps aim. The flow therefore sets the
 fit (``MAD_CLOCK_WIRE_RESISTANCE`` and ``MAD_CLOCK_WIRE_CAPACITANCE``) once
-the tree is built, and carries no source latency of its own on ``reg_clk``.
-The balance itself stops anywhere within 10 ps of its target, and the 8 ps
-adds to that. Of the layer settings, M7 comes nearest and still needs
+the tree is built, and carried no source latency of its own on ``reg_clk``
+on that tree (but see the tree of run 14 below). The balance itself stops
+anywhere within 10 ps of its target, and the 8 ps adds to that. Of the layer settings, M7 comes nearest and still needs
 15.6 ps.
 
 Notes:
@@ -567,6 +593,26 @@ Notes:
   ``reg_clk`` to ``core_clk`` paths with about 54 ps of hold pessimism, and
   may add hold buffers there that the ECO takes out again on its
   extraction.
+
+On the tree of run 14, built with the memories' own clock buffers and the
+slew pass, the fit no longer carries the balance. The balance's last reading
+put ``core_clk`` at 363.4 ps and ``reg_clk`` at 364.4 ps (+1.0 ps), and the
+extraction at sign-off put their registers' mean arrivals at 356.1 and 369.5
+ps at SS (+13.4 ps, scripts/insertion_delay.tcl). The estimate is 12.4 ps off,
+outside the 10 ps within which the flow is to carry no latency of its own, so
+the latency stays, refitted to that difference: ``MAD_REG_CLOCK_OFFSET`` =
+12.4 ps, set in the flow alone by ``mad_flow_constraints`` (flow/mad.tcl) and
+carried by the tree stage's SDC into the repair at global route. The ECO and
+sign-off time the committed SDC, which has no latency.
+
+The balance adds whole stages of about 24 ps, so the latency moves where it
+stops rather than closing the gap. With 12.4 ps on run 14's readings it reads
+``reg_clk`` 10.7 ps before ``core_clk`` after six stages, overshoots with a
+seventh (-13.4 ps), takes it out again and stops, which puts ``reg_clk`` about
+11 ps before ``core_clk`` at sign-off where run 14 had it 13.4 ps after. The
+repairs before routing then see the crossing paths as sign-off does, within
+the balance's own tolerance. ``make estimate-correlation`` gives the gap on
+each sign-off run, and the latency goes once it is within 10 ps without it.
 
 Modes
 -----

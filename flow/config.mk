@@ -121,6 +121,11 @@ export SETUP_SLACK_MARGIN ?= 40
 # to the extraction of release 1.1 by make estimate-correlation
 export MAD_CLOCK_WIRE_RESISTANCE ?= 0.0193
 export MAD_CLOCK_WIRE_CAPACITANCE ?= 0.12
+# Flow-only source latency (ps) of reg_clk, from the balance's gap against the
+# extraction's on the tree of run 14 (doc/plan.rst, Clock-wire estimate):
+# with the fitted clock wires the balance read reg_clk 1.0 ps after core_clk,
+# and the extraction 13.4 ps after. The committed SDC does not carry it.
+export MAD_REG_CLOCK_OFFSET ?= 12.4
 # A cloned clamp would be an AND gate outside u_iso, which the clamp check refuses
 export SKIP_GATE_CLONING = 1
 
@@ -153,6 +158,15 @@ export MAD_ECO_SLVT_LIMIT ?= 6
 # cell. Release 1.1 restored 8 ps and read 7.5 ps at sign-off.
 export MAD_ECO_HOLD_MARGIN ?= 10
 export MAD_ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
+# The router's checker runs in tiles of this size (um) over the nets that the
+# ECO routed; a marker counts once found again in a box this much (um) larger
+# than itself; the nets at confirmed markers are routed again for at most this
+# many rounds (flow/eco_drc.tcl).
+export MAD_ECO_DRC_TILE ?= 20
+export MAD_ECO_DRC_CONFIRM ?= 1
+export MAD_ECO_DRC_ROUNDS ?= 3
+# Checker sessions side by side, each of about 6 GB
+export MAD_ECO_DRC_JOBS ?= 4
 # Available memory (GB) that detailed routing waits for
 export MAD_ECO_ROUTE_MEMORY ?= 20
 

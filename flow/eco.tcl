@@ -528,17 +528,49 @@ proc mad_eco_reach {box margin} {
 }
 
 # Held M1 and M2 metal within the boxes (dbu), as {net clock x0 y0 x1 y1}.
-# Only nets whose pins come within 2 um of a box are read.
+# Only nets whose pins come within 2 um of a box are read. The boxes are
+# binned on a 10 um grid, so that each net meets only the boxes of its bins:
+# with every box tried against every net, run 14's 783 new cells took about
+# 4 s each to site.
+proc mad_eco_bins {box size} {
+  lassign $box x0 y0 x1 y1
+  set keys {}
+  for {set i [expr {int(floor($x0 / double($size)))}]} {$i <= int(floor($x1 / double($size)))} {incr i} {
+    for {set j [expr {int(floor($y0 / double($size)))}]} {$j <= int(floor($y1 / double($size)))} {incr j} {
+      lappend keys "$i $j"
+    }
+  }
+  return $keys
+}
+
 proc mad_eco_metal {boxes skip} {
   set found {}
   set path_itr [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
+  set size [mad_dbu 10.0]
+  set bins [dict create]
+  set index 0
+  foreach box $boxes {
+    foreach key [mad_eco_bins $box $size] {
+      dict lappend bins $key $index
+    }
+    incr index
+  }
   foreach net [[mad_block] getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $skip [$net getName]]} continue
     set reach [mad_eco_reach [mad_rect [$net getTermBBox]] [mad_dbu 2.0]]
+    set hits [dict create]
+    foreach key [mad_eco_bins $reach $size] {
+      if {[dict exists $bins $key]} {
+        foreach index [dict get $bins $key] {
+          dict set hits $index 1
+        }
+      }
+    }
     set near {}
-    foreach box $boxes {
+    foreach index [lsort -integer [dict keys $hits]] {
+      set box [lindex $boxes $index]
       if {[mad_overlap $reach $box] > 0} {
         lappend near $box
       }
@@ -693,11 +725,26 @@ proc mad_eco_clear_site {inst target window metal occupied} {
 
 proc mad_eco_occupied {windows skip} {
   set occupied {}
+  set size [mad_dbu 10.0]
+  set bins [dict create]
+  set number 0
+  foreach window $windows {
+    foreach key [mad_eco_bins $window $size] {
+      dict lappend bins $key $number
+    }
+    incr number
+  }
   foreach inst [[mad_block] getInsts] {
     if {[dict exists $skip [$inst getName]] || ![$inst isPlaced]} continue
     set box [mad_rect [$inst getBBox]]
-    foreach window $windows {
-      if {[mad_overlap $box $window] > 0} {
+    set near {}
+    foreach key [mad_eco_bins $box $size] {
+      if {[dict exists $bins $key]} {
+        lappend near {*}[dict get $bins $key]
+      }
+    }
+    foreach number [lsort -integer -unique $near] {
+      if {[mad_overlap $box [lindex $windows $number]] > 0} {
         lappend occupied $box
         break
       }
@@ -744,17 +791,53 @@ dict for {name target} $targets {
     }
   }
 }
+# Metal and cells are binned on a 10 um grid, and each cell's search is given
+# only those of the bins about its window
+proc mad_eco_index {items offset} {
+  set size [mad_dbu 10.0]
+  set index [dict create]
+  set number 0
+  foreach item $items {
+    foreach key [mad_eco_bins [lrange $item $offset [expr {$offset + 3}]] $size] {
+      dict lappend index $key $number
+    }
+    incr number
+  }
+  return $index
+}
+
+proc mad_eco_near {items index box} {
+  set hits [dict create]
+  foreach key [mad_eco_bins $box [mad_dbu 10.0]] {
+    if {[dict exists $index $key]} {
+      foreach number [dict get $index $key] {
+        dict set hits $number 1
+      }
+    }
+  }
+  return [lmap number [lsort -integer [dict keys $hits]] {lindex $items $number}]
+}
+
 set metal [mad_eco_metal [dict values $windows] $skip]
 set occupied [mad_eco_occupied [dict values $windows] $targets]
+set metal_index [mad_eco_index $metal 2]
+set occupied_index [mad_eco_index $occupied 0]
 set sited 0
 dict for {name target} $targets {
   set inst [$block findInst $name]
-  set site [mad_eco_clear_site $inst $target [dict get $windows $name] $metal $occupied]
+  set window [dict get $windows $name]
+  set site [mad_eco_clear_site $inst $target $window \
+    [mad_eco_near $metal $metal_index [mad_eco_reach $window [mad_dbu 0.1]]] \
+    [mad_eco_near $occupied $occupied_index $window]]
   if {$site eq {}} {
     utl::warn FLW 987 "ECO: every free site near $name meets held clock metal, so it is left to the legaliser."
     continue
   }
-  lappend occupied [mad_eco_move $inst $site]
+  set box [mad_eco_move $inst $site]
+  foreach key [mad_eco_bins $box [mad_dbu 10.0]] {
+    dict lappend occupied_index $key [llength $occupied]
+  }
+  lappend occupied $box
   lassign $site x y orient nets
   if {$nets eq {}} {
     incr sited
@@ -1006,6 +1089,38 @@ foreach net $held {
 }
 if {$unrouted > 0} {
   error "ECO: $unrouted held nets have no wires after detailed routing"
+}
+
+# THE ROUTER'S CHECK
+# The router's checker runs over the nets routed again, and the nets at each
+# marker that it confirms are routed again themselves (flow/eco_drc.tcl),
+# for at most MAD_ECO_DRC_ROUNDS rounds
+set ::clock_nets $clock_nets
+source $::env(MAD_FLOW)/eco_drc.tcl
+set checked {}
+dict for {name _} $::touched_nets {
+  lappend checked $name
+}
+set markers [mad_eco_drc_check $checked 0]
+set drc_rounds 0
+set drc_rerouted 0
+while {[llength $markers] > 0 && $drc_rounds < $::env(MAD_ECO_DRC_ROUNDS)} {
+  incr drc_rounds
+  set names {}
+  foreach marker $markers {
+    lappend names {*}[dict get $marker nets]
+  }
+  set again [mad_eco_drc_reroute [lsort -unique $names] $route_args $drc_rounds]
+  incr drc_rerouted [llength $again]
+  if {[llength $again] == 0} {
+    utl::warn FLW 975 "ECO check $drc_rounds: no signal net at a marker can be routed again."
+    break
+  }
+  set markers [mad_eco_drc_check $again $drc_rounds]
+}
+utl::info FLW 974 "ECO: the router's checker left [llength $markers] markers after $drc_rounds rounds that routed $drc_rerouted nets again."
+if {[llength $markers] > 0} {
+  utl::warn FLW 976 "ECO: [llength $markers] markers of the router's checker remain; sign-off's routing check judges them."
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 

@@ -45,7 +45,7 @@ MAD_IN_cts = $(addprefix $(MAD_FLOW)/,pre_cts.tcl cts.tcl)
 MAD_IN_route = $(addprefix $(MAD_FLOW)/,global_route.tcl fill.tcl)
 # The script list differs between the two ECOs, so a change of MAD_ECO redoes it
 ifeq ($(MAD_ECO),1)
-MAD_IN_eco = $(MAD_FLOW)/eco.tcl
+MAD_IN_eco = $(MAD_FLOW)/eco.tcl $(MAD_FLOW)/eco_drc.tcl
 else
 MAD_IN_eco = $(MAD_FLOW)/eco_swap.tcl $(MAD_FLOW)/eco_apply.tcl
 endif

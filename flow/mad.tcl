@@ -633,12 +633,18 @@ proc mad_trim_hold_buffers {setup_margin hold_keep {touch ""}} {
 }
 
 # FLOW CONSTRAINTS
+# With the fitted clock-wire estimate, the balance and the repairs after it
+# still read reg_clk 12.4 ps early against core_clk on the tree of run 14,
+# more than the 10 ps within which the flow is to carry no latency of its
+# own. reg_clk gets that difference as a source latency in the flow alone
+# (MAD_REG_CLOCK_OFFSET); the committed SDC does not carry it.
 # In scan_shift one clock drives both trees, and scan_in[11], the port of the
 # reg_clk chain, counts from its mean over every register, which core_clk's
 # registers set. The flow times func alone, so that port's hold is also held
 # against core_clk's mean arrival.
 proc mad_flow_constraints {} {
+  set_clock_latency -source $::env(MAD_REG_CLOCK_OFFSET) [get_clocks reg_clk]
   set_input_delay -add_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[11]}]
-  utl::info FLW 938 "scan_in\[11\] held against core_clk's mean arrival too."
+  utl::info FLW 938 "reg_clk source latency $::env(MAD_REG_CLOCK_OFFSET) ps in the flow; scan_in\[11\] held against core_clk's mean arrival too."
 }
 
