@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(MAD_FLOW)/mad.tcl
+source $::env(MAD_FLOW)/eco_drc.tcl
 set eco_start [clock seconds]
 
 # DESIGN
@@ -242,34 +243,6 @@ utl::info FLW 954 "ECO: [llength $swapped] cells swapped to SLVT."
 # The clock network is left alone: with the SDC's clock-path limit the report
 # lists tree pins too, and a faster leaf driver after routing would move the
 # arrivals that the port budgets and the worst hold paths rest on.
-proc mad_eco_clock_nets {} {
-  set nets [dict create]
-  set queue {}
-  foreach clock_port {core_clk reg_clk} {
-    set bterm [[mad_block] findBTerm $clock_port]
-    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-      lappend queue [$bterm getNet]
-    }
-  }
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $nets [$net getName]]} continue
-    dict set nets [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {![mad_is_helper_cell $inst] && !([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} continue
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-          lappend queue [$out getNet]
-        }
-      }
-    }
-  }
-  return $nets
-}
 set clock_nets [mad_eco_clock_nets]
 utl::info FLW 915 "ECO: [dict size $clock_nets] nets of the clock network are left out of the slew swaps."
 
@@ -965,47 +938,6 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # router rewrites a special net's wiring, so the net's own wire is detached
 # while it is held and attached again after. A held net loses its guides,
 # since a special signal net with guides stops the global router's checks.
-set ::held_wires [dict create]
-proc mad_eco_hold {net} {
-  set wire [$net getWire]
-  set swire [odb::dbSWire_create $net ROUTED]
-  set path_itr [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $path_itr begin $wire
-  while {[$path_itr getNextPath $path]} {
-    while {[$path_itr getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set point [$path_shape cget -point]
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
-      } else {
-        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
-      }
-    }
-  }
-  $wire detach
-  dict set ::held_wires [$net getName] $wire
-  $net clearGuides
-  $net setSpecial
-}
-
-# Back to a plain net with its own wire
-proc mad_eco_release {net} {
-  foreach swire [$net getSWires] {
-    odb::dbSWire_destroy $swire
-  }
-  $net clearSpecial
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  [dict get $::held_wires [$net getName]] attach $net
-}
-
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -1040,15 +972,7 @@ foreach access_point [$block getAccessPoints] {
 }
 
 # ROUTE
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_args [mad_eco_route_args]
 
 # A full run beside this one can take 36 GB in its own detailed route, so
 # the router waits until the memory that is available, with what this process
@@ -1092,36 +1016,19 @@ if {$unrouted > 0} {
 }
 
 # THE ROUTER'S CHECK
-# The router's checker runs over the nets routed again, and the nets at each
-# marker that it confirms are routed again themselves (flow/eco_drc.tcl),
-# for at most MAD_ECO_DRC_ROUNDS rounds
-set ::clock_nets $clock_nets
-source $::env(MAD_FLOW)/eco_drc.tcl
-set checked {}
+# The nets routed here are listed for flow/eco_check.tcl, which runs the
+# router's checker over them in sessions of its own after this one and routes
+# the nets at each confirmed marker again (flow/eco_drc.tcl)
+foreach path [glob -nocomplain $::env(OBJECTS_DIR)/5_4_eco_nets_*.txt] {
+  file delete $path
+}
+set file [open $::env(OBJECTS_DIR)/5_4_eco_nets_0.txt w]
 dict for {name _} $::touched_nets {
-  lappend checked $name
+  puts $file $name
 }
-set markers [mad_eco_drc_check $checked 0]
-set drc_rounds 0
-set drc_rerouted 0
-while {[llength $markers] > 0 && $drc_rounds < $::env(MAD_ECO_DRC_ROUNDS)} {
-  incr drc_rounds
-  set names {}
-  foreach marker $markers {
-    lappend names {*}[dict get $marker nets]
-  }
-  set again [mad_eco_drc_reroute [lsort -unique $names] $route_args $drc_rounds]
-  incr drc_rerouted [llength $again]
-  if {[llength $again] == 0} {
-    utl::warn FLW 975 "ECO check $drc_rounds: no signal net at a marker can be routed again."
-    break
-  }
-  set markers [mad_eco_drc_check $again $drc_rounds]
-}
-utl::info FLW 974 "ECO: the router's checker left [llength $markers] markers after $drc_rounds rounds that routed $drc_rerouted nets again."
-if {[llength $markers] > 0} {
-  utl::warn FLW 976 "ECO: [llength $markers] markers of the router's checker remain; sign-off's routing check judges them."
-}
+close $file
+utl::info FLW 978 "ECO: [dict size $::touched_nets] routed nets listed for the router's check."
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 # FILL

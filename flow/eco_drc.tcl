@@ -1,5 +1,6 @@
 # The router's check of the ECO's routes, and the reroute of the nets at each
-# marker. Sourced by flow/eco.tcl after its detailed route.
+# marker, with the held wiring that both use. Sourced by flow/eco.tcl and by
+# flow/eco_check.tcl.
 #
 # The ECO routes its nets with every other net held as special wiring, and the
 # router then counts no violation where a new route meets held metal by some
@@ -10,6 +11,103 @@
 # markers. It also reports markers at the edges of the box that it is given
 # which are not there in a box about them, so a marker counts only when a
 # second check, in a box of MAD_ECO_DRC_CONFIRM um about it, finds it again.
+# A second detailed route in the ECO's own session left a net that it routed
+# again with no wires (run 16), so each round of rerouting runs in a session
+# of its own (flow/eco_check.tcl), after the ECO.
+
+# HELD WIRES
+# Each net that keeps its wires is held as special wiring while the router
+# runs, its shapes copied into special boxes, so that the router takes them as
+# fixed metal and routes only the nets that lost theirs. The router rewrites a
+# special net's wiring, so the net's own wire is detached while it is held and
+# attached again after. A held net loses its guides, since a special signal
+# net with guides stops the global router's checks.
+set ::held_wires [dict create]
+proc mad_eco_hold {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] STRIPE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] STRIPE
+      }
+    }
+  }
+  $wire detach
+  dict set ::held_wires [$net getName] $wire
+  $net clearGuides
+  $net setSpecial
+}
+
+# Back to a plain net with its own wire
+proc mad_eco_release {net} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  [dict get $::held_wires [$net getName]] attach $net
+}
+
+
+# Arguments of the flow's detailed route
+proc mad_eco_route_args {} {
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  return $route_args
+}
+
+# Nets of the clock network, from both clock ports through the tree's buffers,
+# inverters and clock gates
+proc mad_eco_clock_nets {} {
+  set nets [dict create]
+  set queue {}
+  foreach clock_port {core_clk reg_clk} {
+    set bterm [[mad_block] findBTerm $clock_port]
+    if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+      lappend queue [$bterm getNet]
+    }
+  }
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![mad_is_helper_cell $inst] && !([string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK")} continue
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
 
 # Markers of a report of drt::check_drc, as dicts of type, nets, layer and
 # box (DBU). Every line must be read: an unknown one stops the ECO.
