@@ -109,6 +109,20 @@ proc mad_eco_clock_nets {} {
   return $nets
 }
 
+# The database's name of a net that the checker names: the checker writes a
+# bus bit as cfg_occ[19], the database holds it as cfg_occ\[19\]
+proc mad_eco_drc_net_name {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    return $name
+  }
+  set escaped [string map {[ \\[ ] \\]} $name]
+  if {[$block findNet $escaped] ne "NULL"} {
+    return $escaped
+  }
+  return $name
+}
+
 # Markers of a report of drt::check_drc, as dicts of type, nets, layer and
 # box (DBU). Every line must be read: an unknown one stops the ECO.
 proc mad_eco_drc_read {path} {
@@ -127,7 +141,7 @@ proc mad_eco_drc_read {path} {
       set nets {}
       foreach source $sources {
         if {[regexp {^net:(.+)$} $source -> name]} {
-          lappend nets $name
+          lappend nets [mad_eco_drc_net_name $name]
         }
       }
       dict set marker nets [lsort -unique $nets]
