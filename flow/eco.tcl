@@ -951,25 +951,7 @@ utl::info FLW 967 "ECO: [llength $held] nets held as special wiring."
 # keep the route stage's, and with such a mixed catalogue the router took
 # signal 11 writing its result back (dbITerm::setAccessPoint). The catalogue
 # is cleared, so that pin access is found afresh for every cell.
-set masters [dict create]
-set slots 0
-foreach inst [$block getInsts] {
-  set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
-  dict set masters [[$inst getMaster] getName] [$inst getMaster]
-  $inst setPinAccessIdx -1
-}
-dict for {name master} $masters {
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      for {set slot 0} {$slot < $slots} {incr slot} {
-        $mpin clearPinAccess $slot
-      }
-    }
-  }
-}
-foreach access_point [$block getAccessPoints] {
-  odb::dbAccessPoint_destroy $access_point
-}
+mad_eco_clear_pin_access
 
 # ROUTE
 set route_args [mad_eco_route_args]

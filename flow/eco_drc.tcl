@@ -64,6 +64,34 @@ proc mad_eco_release {net} {
 }
 
 
+# PIN ACCESS
+# Cells without pin access in the database beside cells with it (new cells,
+# or the fill placed after routing) make the router take signal 11 writing its
+# result back (dbITerm::setAccessPoint), so the catalogue is cleared and pin
+# access found afresh for every cell before each detailed route.
+proc mad_eco_clear_pin_access {} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  set slots 0
+  foreach inst [$block getInsts] {
+    set slots [expr {max($slots, [$inst getPinAccessIdx] + 1)}]
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+    $inst setPinAccessIdx -1
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set slot 0} {$slot < $slots} {incr slot} {
+          $mpin clearPinAccess $slot
+        }
+      }
+    }
+  }
+  foreach access_point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $access_point
+  }
+}
+
 # Arguments of the flow's detailed route
 proc mad_eco_route_args {} {
   set route_args {}
@@ -362,6 +390,7 @@ proc mad_eco_drc_reroute {names route_args round} {
     mad_eco_hold $net
     lappend held $net
   }
+  mad_eco_clear_pin_access
   set start [clock seconds]
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_check_$round.rpt -verbose 1 {*}$route_args
   set count [detailed_route_num_drvs]
