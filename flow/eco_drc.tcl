@@ -363,27 +363,29 @@ proc mad_eco_drc_check {names round} {
 
 # Routes the given nets again, with both sides of each marker plain nets and
 # every other net held. Clock nets keep their wires: a marker between a clock
-# net and a signal net reroutes the signal net. The global router is opened
-# again so that each net gets new guides, its pins marked as changed.
+# net and a signal net reroutes the signal net. The nets lose their wires
+# first, and a global route then routes only the nets without wires, which
+# gives them guides; the global router's incremental mode gave none to a net
+# whose guides the ECO's hold had cleared (run 16).
 proc mad_eco_drc_reroute {names route_args round} {
   set block [ord::get_db_block]
-  global_route -start_incremental
   set rerouted {}
   foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
     if {[info exists ::clock_nets] && [dict exists $::clock_nets $name]} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 0} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex $iterms 0]
-    $iterm disconnect
-    $iterm connect $net
     lappend rerouted $name
   }
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_check_$round.rpt
+  global_route -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_check_$round.rpt
+  foreach name $rerouted {
+    if {[llength [[$block findNet $name] getGuides]] == 0} {
+      error "ECO check $round: net $name has no guides after global routing"
+    }
+  }
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
