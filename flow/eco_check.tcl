@@ -1,67 +1,50 @@
-# One round of the router's check of the ECO's routes (flow/eco_drc.tcl), in
-# a session of its own on the ECO's result. The round reads the nets that the
-# last round (or the ECO, round 0) routed from 5_4_eco_nets_N.txt, runs the
-# checker over them, and routes the nets at each confirmed marker again, with
-# every other net held. It writes 5_route.odb again only when it routed, and
-# lists what it routed in 5_4_eco_nets_N+1.txt for the next round. The last of
-# the MAD_ECO_DRC_ROUNDS rounds only checks.
-source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(MAD_FLOW)/mad.tcl
-source $::env(MAD_FLOW)/eco_drc.tcl
-set start [clock seconds]
-read_db $::env(RESULTS_DIR)/5_route.odb
+# The router's check of the ECO's routes (flow/eco_drc.tcl). Each round runs
+# flow/eco_check_round.tcl in a session of its own, since a second detailed
+# route in one session left a net that it routed again with no wires (run
+# 16). Rounds go on until one routes nothing, with at most MAD_ECO_DRC_ROUNDS
+# rounds that route and one more that only checks. Each round's log is
+# 5_4_eco_check_round_N.log, and its FLW lines are repeated here.
 
-set round -1
-foreach path [glob -nocomplain $::env(OBJECTS_DIR)/5_4_eco_nets_*.txt] {
-  if {[regexp {5_4_eco_nets_(\d+)\.txt$} $path -> number]} {
-    set round [expr {max($round, $number)}]
+# Last list of routed nets: {round count}, or round -1 when there is none
+proc mad_eco_check_last {} {
+  set round -1
+  foreach path [glob -nocomplain $::env(OBJECTS_DIR)/5_4_eco_nets_*.txt] {
+    if {[regexp {5_4_eco_nets_(\d+)\.txt$} $path -> number]} {
+      set round [expr {max($round, $number)}]
+    }
   }
+  if {$round < 0} {
+    return {-1 0}
+  }
+  set file [open $::env(OBJECTS_DIR)/5_4_eco_nets_$round.txt]
+  set count [llength [lsearch -all -inline -not -exact [split [read $file] \n] ""]]
+  close $file
+  return [list $round $count]
 }
-if {$round < 0} {
-  error "ECO check: no list of routed nets from the ECO (5_4_eco_nets_0.txt)"
-}
-set file [open $::env(OBJECTS_DIR)/5_4_eco_nets_$round.txt]
-set names [lsearch -all -inline -not -exact [split [read $file] \n] ""]
-close $file
-set next [expr {$round + 1}]
 
-proc mad_eco_check_list {round names} {
-  set file [open $::env(OBJECTS_DIR)/5_4_eco_nets_$round.txt w]
-  foreach name $names {
-    puts $file $name
+set last [expr {$::env(MAD_ECO_DRC_ROUNDS) + 1}]
+while 1 {
+  lassign [mad_eco_check_last] round count
+  if {$round < 0} {
+    error "ECO check: no list of routed nets from the ECO (5_4_eco_nets_0.txt)"
+  }
+  if {($round > 0 && $count == 0) || $round >= $last} break
+  set next [expr {$round + 1}]
+  set log $::env(LOG_DIR)/5_4_eco_check_round_$next.log
+  set failed [catch {exec [info nameofexecutable] -exit -no_init -threads $::env(NUM_CORES) \
+    $::env(MAD_FLOW)/eco_check_round.tcl > $log 2>@1} message]
+  set file [open $log]
+  foreach line [split [read $file] \n] {
+    if {[string match {*FLW-09[67]*} $line]} {
+      puts $line
+    }
   }
   close $file
+  if {$failed} {
+    error "ECO check: round $next failed ($log): [lindex [split $message \n] 0]"
+  }
+  if {[lindex [mad_eco_check_last] 0] != $next} {
+    error "ECO check: round $next wrote no list of routed nets"
+  }
 }
-
-if {[llength $names] == 0} {
-  utl::info FLW 979 "ECO check $next: no nets routed in round $round, nothing to check."
-  mad_eco_check_list $next {}
-  return
-}
-set markers [mad_eco_drc_check $names $round]
-if {[llength $markers] == 0} {
-  utl::info FLW 974 "ECO check $next: no confirmed marker on the [llength $names] nets of round $round."
-  mad_eco_check_list $next {}
-  return
-}
-if {$next > $::env(MAD_ECO_DRC_ROUNDS)} {
-  utl::warn FLW 976 "ECO check: [llength $markers] confirmed markers remain after $round rounds; sign-off's routing check judges them."
-  mad_eco_check_list $next {}
-  return
-}
-
-set ::clock_nets [mad_eco_clock_nets]
-set fix {}
-foreach marker $markers {
-  lappend fix {*}[dict get $marker nets]
-}
-set rerouted [mad_eco_drc_reroute [lsort -unique $fix] [mad_eco_route_args] $next]
-if {[llength $rerouted] == 0} {
-  utl::warn FLW 975 "ECO check $next: no signal net at the [llength $markers] markers can be routed again."
-  mad_eco_check_list $next {}
-  return
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_check_${next}_antennas.log
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-mad_eco_check_list $next $rerouted
-utl::info FLW 974 "ECO check $next: [llength $markers] markers, [llength $rerouted] nets routed again, [expr {[clock seconds] - $start}] s."
+utl::info FLW 970 "ECO check: [lindex [mad_eco_check_last] 0] rounds."

@@ -45,7 +45,8 @@ MAD_IN_cts = $(addprefix $(MAD_FLOW)/,pre_cts.tcl cts.tcl)
 MAD_IN_route = $(addprefix $(MAD_FLOW)/,global_route.tcl fill.tcl)
 # The script list differs between the two ECOs, so a change of MAD_ECO redoes it
 ifeq ($(MAD_ECO),1)
-MAD_IN_eco = $(MAD_FLOW)/eco.tcl $(MAD_FLOW)/eco_drc.tcl $(MAD_FLOW)/eco_check.tcl
+MAD_IN_eco = $(MAD_FLOW)/eco.tcl $(MAD_FLOW)/eco_drc.tcl $(MAD_FLOW)/eco_check.tcl \
+  $(MAD_FLOW)/eco_check_round.tcl
 else
 MAD_IN_eco = $(MAD_FLOW)/eco_swap.tcl $(MAD_FLOW)/eco_apply.tcl
 endif
@@ -84,18 +85,14 @@ $(MAD_RESULTS)/5_3_fillcell.odb: $(MAD_RESULTS)/4_cts.odb $(MAD_STAMPS)/route.sh
 # The ECO reads 5_3_fillcell.odb and writes 5_route.odb, so that it can run
 # again on the same routed database. By default it is the full ECO with
 # flavour swaps, sizing, hold buffers in every mode and incremental routing
-# (flow/eco.tcl), and then the router's check of its routes, a round to a
-# session (flow/eco_check.tcl): three rounds that may route nets again and a
-# fourth that only checks. MAD_ECO=0 only swaps drivers to their SLVT twins where the
+# (flow/eco.tcl), and then the router's check of its routes in rounds, a
+# round to a session (flow/eco_check.tcl). MAD_ECO=0 only swaps drivers to their SLVT twins where the
 # extraction shows slew near the limit, which keeps every wire:
 # flow/eco_swap.tcl chooses them and flow/eco_apply.tcl makes them.
 $(MAD_RESULTS)/5_route.odb: $(MAD_RESULTS)/5_3_fillcell.odb $(MAD_STAMPS)/eco.sha
 ifeq ($(MAD_ECO),1)
 	$(call MAD_RUN,flow/eco.tcl)
-	$(MAD_ORFS) run RUN_SCRIPT=$(MAD_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check_1
-	$(MAD_ORFS) run RUN_SCRIPT=$(MAD_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check_2
-	$(MAD_ORFS) run RUN_SCRIPT=$(MAD_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check_3
-	$(MAD_ORFS) run RUN_SCRIPT=$(MAD_ROOT)/flow/eco_check.tcl RUN_LOG_NAME_STEM=eco_check_4
+	$(call MAD_RUN,flow/eco_check.tcl)
 else
 	$(call MAD_RUN,flow/eco_swap.tcl)
 	$(call MAD_RUN,flow/eco_apply.tcl)
