@@ -455,18 +455,34 @@ detailed router then counts no violation where a new route meets held metal
 by the technology LEF's end-of-line and corner-spacing rules. In run 14 it
 counted none on 1,869 nets while the sign-off's routing check found 52
 markers on them. Once the held nets are plain nets again the router's own
-checker finds them, so the ECO runs that checker over tiles of 20 um about
-its nets, in four sessions side by side, confirms each marker in a box 1 um
-larger than the marker (the checker reports false markers at its tiles'
-edges), and routes the nets at each confirmed marker again, both sides plain
-and every other net held, for at most three rounds (flow/eco_drc.tcl).
-Checker sessions hold about 6 GB each, and the ECO's own session keeps about
-30 GB after its router, so the number of sessions also fits the memory that
-is available. The ECO's search for a clear site for each new cell meets the
-held metal and the cells through a 10 um grid of bins; on run 14's database
-this gives the same sites as the search over every shape and cell, and took
-the stage's siting from about 4 s to about 1.5 s a cell (run 16,
-runs/eco_check.rst).
+checker (``drt::check_drc``) finds them: on run 14's routed database it
+confirmed the same 52. After the ECO, flow/eco_check.tcl therefore runs the
+check in rounds, each in a session of its own (flow/eco_check_round.tcl),
+until a round routes nothing. A round runs the checker over tiles of
+20 um about the nets that the ECO or the last round routed, in up to four
+sessions side by side of about 6 GB each; confirms each marker in a box 1 um
+larger than the marker, since the checker also reports false markers at its
+tiles' edges; and routes the signal nets at each confirmed marker again, both
+sides plain and every other net held; a global route of the nets without
+wires gives them guides. Three rounds may route; a fourth only checks and
+leaves what remains to the sign-off. A second detailed route in the ECO's
+own session had left a net that it routed again with no wires, and that
+session keeps about 30 GB after its router, hence the sessions of their own
+(runs/eco_check.rst).
+
+The rounds do not close every marker. On run 14's result they took the 52
+markers to 14, 7 and 5 (run 16), and in run 17 the ECO's 50 to 19, 13 and 3
+(runs/run_17.rst): the router again counts none where its
+checker finds corner spacing on M2, and some pairs came back at the same
+spot after both nets were routed afresh. Routing the nets at the markers
+with a double-spacing rule on every layer left the router with 360
+violations after four passes, and was stopped. What remains goes to the
+sign-off's routing check, which fails on it.
+
+The ECO's search for a clear site for each new cell meets the held metal and
+the cells through a 10 um grid of bins. On run 14's database this gives the
+same sites as the search over every shape and cell, and took the stage's
+siting from about 4 s to about 1.5 s a cell (runs/eco_check.rst).
 
 Clock-wire estimate
 ~~~~~~~~~~~~~~~~~~~

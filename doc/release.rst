@@ -133,3 +133,10 @@ taken out and put back, and the routing check found 52 spacing markers on
 the 1,869 nets that the ECO routed again. The ECO no longer puts cells back
 (commit 6288537), and that flow has not been run yet. The run record is
 runs/release_1_2.rst.
+
+Since run 14 the ECO no longer puts cells back, sites its cells through a
+grid of bins, and is followed by the router's own checker, which finds the
+markers that the sign-off found and routes the nets at them again in rounds
+of their own (runs/eco_check.rst). The rounds shrink the markers without
+closing them: run 17 (runs/run_17.rst) left 3 of its ECO's 50. Release 1.1
+stays current.

@@ -281,3 +281,33 @@ failed its sign-off and wrote no record.
      - 0 after the ECO's detailed routing; 5 open nets at LVS
      - 51.7% of 43,768 um2; 2,038 hold-repair cells
      - release_1_2.rst
+   * - hold margin of 15 ps at global route on run 14's tree (run 15)
+     - ae6ed4a (flow of 6e12d2e, margin changed at that stage)
+     - global route's repair, stopped by hand
+     - not read
+     - not read
+     - 3,914 endpoints under 15 ps at global route, against 266 under 5 ps
+     - not read
+     -
+     - 1,682 buffers inserted when stopped
+     - eco_check.rst
+   * - ECO with binned siting and the router's check on run 14's routed databases (run 16)
+     - ae6ed4a (flow of ec40197 to ed128a5)
+     - the ECO to its route and check, stopped on a net left without wires; the check's rounds on run 14's result
+     - not read
+     - not read
+     - not read
+     -
+     - 0 after the ECO's route; the router's checker confirmed 46 markers there, and all 52 of run 14's sign-off on its result
+     - 783 hold buffers, 128 taken out
+     - eco_check.rst
+   * - ``make signoff`` of ed128a5 with the check's rounds of c526e48, refitted 12.4 ps ``reg_clk`` latency (run 17)
+     - ae6ed4a (flow of ed128a5, check of c526e48)
+     - the flow to GDS; the ECO in 45 minutes and the router's check in four rounds
+     - +49.4 on the ECO's extraction
+     - 0 on the ECO's extraction
+     - +8.8 ps at FF on the ECO's extraction
+     - 0
+     - 3 markers left by the check's rounds (50 after the ECO)
+     - 854 hold buffers added by the ECO, 28 taken out
+     - run_17.rst

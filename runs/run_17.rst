@@ -1,0 +1,78 @@
+Run 17: the ECO's router check in a full run
+============================================
+
+Run 17 was one ``make signoff`` from a clean checkout of ed128a5 with an
+empty build folder and the locked limits beside it, on 12 threads. Before its
+ECO stage began, flow/eco_check.tcl was replaced and flow/eco_check_round.tcl
+added from commit c526e48, since the check's rounds of ed128a5 stop at a
+``return`` outside a procedure (runs/eco_check.rst). With that change to its
+checkout it is a trial of the flow, not a release run.
+
+Four earlier starts of the same run were stopped by hand before routing, each
+for a fault that the trials of run 16 found in the check: the in-session
+reroute (ec40197), bus-bit names (cfd23ce), the pin-access catalogue
+(46305df) and the guides of rerouted nets (532a855).
+
+Tree and repairs
+----------------
+
+The flow carried the refitted 12.4 ps ``reg_clk`` latency. The balance read,
+at SS on the fitted clock wires::
+
+  [INFO FLW-0932] Clock balance at the slow corner: core_clk 363.4 ps, reg_clk 352.7 ps; fast corner 215.4 and 209.9 ps.
+  [INFO FLW-0932] Clock balance at the slow corner: core_clk 363.4 ps, reg_clk 376.8 ps; fast corner 215.4 and 224.0 ps.
+  [INFO FLW-0932] Clock balance at the slow corner after removing one buffer: core_clk 363.4 ps, reg_clk 352.7 ps.
+
+so it stopped one stage before run 14's, with ``reg_clk`` 10.7 ps before
+``core_clk`` on its estimate (12.4 ps of it the latency). The repair after the
+tree met 657 hold endpoints and added 383 buffers, and the one at global route
+266 and 174, as in run 14.
+
+The ECO
+-------
+
+The stage took about 45 minutes, against 107 in run 14::
+
+  [INFO FLW-0950] ECO before: setup 49.6 ps (TNS 0.0 ps, 0 endpoints), hold -10.2 ps (TNS -68.3 ps, 22 endpoints).
+  [INFO FLW-0918] ECO: 28 surplus hold-repair cells taken out; after 0 of them a load reads under 20 ps.
+  [INFO FLW-0959] ECO: 854 cells new, resized or moved; 1905 nets to route again.
+  [INFO FLW-0964] ECO: detailed route left 0 violations in 720 s.
+  [INFO FLW-0950] ECO after: setup 49.4 ps (TNS 0.0 ps, 0 endpoints), hold 8.8 ps (TNS 0.0 ps, 0 endpoints).
+  [INFO FLW-0990] ECO func fast: setup 173.0 ps at scan_out[14], hold 9.1 ps at u_frontend.u_correlator.job_lag[0][6]$_SDFFCE_PN0P_/SI.
+  [INFO FLW-0990] ECO scan_shift fast: setup 3599.7 ps at scan_out[14], hold 9.5 ps at u_occasion.next_number[0]$_SDFFE_PP0P_/SI.
+
+It added 854 hold buffers where run 14's added 783, and its extraction read
+hold 10.2 ps short before it, against 2.3 ps in run 14.
+
+The router's check
+------------------
+
+The ECO listed its 1,933 routed nets, and the driver ran four rounds, each
+in a session of its own on 12 threads with four checker sessions
+(5_4_eco_check_round_N.log)::
+
+  [INFO FLW-0971] ECO check 0: 1905 nets in 101 tiles, 94 markers on them, 50 found again, 44 not.
+  [INFO FLW-0973] ECO check 1: 60 nets routed again with 82995 held, 0 violations counted by the router, 303 s.
+  [INFO FLW-0971] ECO check 1: 60 nets in 53 tiles, 32 markers on them, 19 found again, 13 not.
+  [INFO FLW-0973] ECO check 2: 19 nets routed again with 83036 held, 0 violations counted by the router, 147 s.
+  [INFO FLW-0971] ECO check 2: 19 nets in 37 tiles, 22 markers on them, 13 found again, 9 not.
+  [INFO FLW-0973] ECO check 3: 14 nets routed again with 83041 held, 0 violations counted by the router, 96 s.
+  [INFO FLW-0971] ECO check 3: 14 nets in 34 tiles, 5 markers on them, 3 found again, 2 not.
+  [WARNING FLW-0976] ECO check: 3 confirmed markers remain after 3 rounds; sign-off's routing check judges them.
+
+The rounds took about 37 minutes. Of the ECO's 50 markers, 26 were corner
+spacing (20 on M2), 23 end-of-line rules on M2 to M4, and one a short on M4 between ``u_msg/_00764_`` and
+``u_msg/net26781``, which the router's count after the ECO had also missed.
+As on run 14's result (run 16), markers came back near spots that an earlier
+round had cleared: ``u_msg/net26781`` met a new neighbour on M4 at (159.81,
+134.83) um after its short was routed away, and ``net29387`` and
+``net26475``, long nets that the rounds routed afresh, met new neighbours on
+M2 in each round. Three markers remained for the sign-off, all at one spot:
+end-of-line keep-out on M5 at (62.21, 83.12) um between ``net29087`` and the
+clock net ``clknet_3_2_0_core_clk_regs``, which the rounds never route again.
+
+Sign-off
+--------
+
+The sign-off inside ``make signoff`` had not ended when this record was
+first written; its result follows once read.

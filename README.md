@@ -23,21 +23,26 @@ same build ended "SIGNOFF PASS nuthatch_mad: 29 passed". The figures in the
 table below come from run 12 (commit aa9fffe). To rebuild release 1.1,
 check out aa9fffe, link `build/` to an empty folder and run `make signoff`.
 
-**Release 1.2 is not out.** Main now carries the hold-recovery and clock
+**Release 1.2 is not out.** Main carries the hold-recovery and clock
 work on the same RTL, outline, memories and limits: memories clocked
 through their own buffers, tree nets held to the SDC's new 83 ps clock-path
-limit, a clock-wire estimate fitted to the extraction in place of the flow's
-45 ps `reg_clk` latency, a 5 ps hold margin before routing and an ECO that
-restores hold on its own extraction. Its release run (run 14,
+limit, a clock-wire estimate fitted to the extraction with a refitted 12.4 ps
+flow-only `reg_clk` latency, a 5 ps hold margin before routing, and an ECO
+that restores hold on its own extraction and then runs the router's own
+checker over its routes in rounds. Its first release run (run 14,
 runs/release_1_2.rst, commit 6e12d2e) left 2,038 hold-repair cells against
 5,918 (148.6 against 431.4 um2), with +46.1 ps of setup at SS, +9.7 ps of
 hold at FF, 31.5 ps of port-register skew, no tree pin over 83 ps, 11,192 um2
-of cells and 114.1 mW. It did not sign off: the LVS found five nets open,
-all on cells that the ECO had put back after removing them, and the routing
-check found 52 spacing markers on nets that the ECO routed again. Hold at SS
-and TT, the SLVT share and the balance's reading of the clock gap moved the
-wrong way (runs/release_1_2.rst). Commit 6288537 stops the ECO putting cells
-back, and no run of it has been made.
+of cells and 114.1 mW, and did not sign off: five nets were open on cells
+that the ECO had put back, and the routing check found 52 spacing markers
+where the ECO's routes met metal that it held. The ECO no longer puts cells
+back, and the checker rounds took run 14's 52 markers to 5 on its database
+without closing them (runs 15 and 16, runs/eco_check.rst). Run 17 (runs/run_17.rst), a `make signoff` of ed128a5 whose checker
+rounds were replaced by those of c526e48 before its ECO, took the ECO's 50
+markers to 3 in three rounds, at one spot on M5 beside a clock net, so its
+routing check cannot pass; its ECO read +49.4 ps of setup at SS and +8.8 ps of
+hold at FF. Its sign-off had not ended at this commit (c526e48 and the
+records after it).
 
 ## Targets
 
@@ -105,7 +110,7 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 | `make flow-place` | Synthesis, floorplan and placement |
 | `make flow-report` | Placed timing, congestion, utilization and a picture of the placement |
 | `make layout-picture` | The picture above, drawn from the final database into runs/final_layout.png |
-| `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps. The ECO stage (flow/eco.tcl) swaps flavours for setup and slew, adds hold buffers in every mode and routes only the changed nets; `MAD_ECO=0` runs the swap-only ECO of release 1.0 |
+| `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps. The ECO stage (flow/eco.tcl) swaps flavours for setup and slew, adds hold buffers in every mode and routes only the changed nets, and the router's checker then runs over those nets in rounds that route the nets at each marker again (flow/eco_check.tcl); `MAD_ECO=0` runs the swap-only ECO of release 1.0 |
 | `make signoff` | The flow to GDS on 12 threads (`SIGNOFF_FLOW_THREADS`; results repeat only at a fixed count), then the views with their checks, the project's scripts with their faults and `signoff run` in seven parallel groups, and after `signoff run` the clock-slew and hold-buffer checks with their faults, the estimate correlation and the read-back of the views. Ends with `signoff: N passed, N failed`. About two hours on a 15-core machine |
 | `make clock-slew`, `make clock-slew-fault` | Every pin of the clock network against the SDC's 83 ps clock-path limit on the sign-off extraction, at each corner and mode; fails where a pin is over. The fault weakens one leaf buffer and must fail |
 | `make hold-buffers`, `make hold-buffers-fault` | Every cell that hold repair added, by master with area and delay at FF, and its census by clock pair, kind of path, side of the fence and the slack it would leave; fails above half of release 1.1's count, area or summed delay, or on a cell within 50 ps of setup at SS. The fault swaps a quarter of the cells to delay cells and must fail on summed delay |
@@ -115,28 +120,34 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 ## Open
 
-signoff/pending lists what run 14 (commit 6e12d2e, the hold and clock work
-on main) left open: five open nets (`lvs`, `parasitics`, `routing`), 52
-spacing markers on the nets that its ECO routed again (`routing`) with two
-DRC markers among them (`drc`), the record, which holds release 1.1's
-figures, and six project steps that stop on the open nets (`views`,
-`views-read`, `views-read-fault`, `estimate-correlation`, `hold-buffers`,
-`hold-buffers-fault`). Its `make signoff` ended "signoff:
-19 passed, 7 failed". Release 1.1 (run 12) has none of these. These points
-remain:
+signoff/pending lists what run 14 (commit 6e12d2e), the last run whose
+sign-off has been read, left open: five open nets (`lvs`, `parasitics`,
+`routing`), 52 spacing markers on the nets that its ECO routed again
+(`routing`) with two DRC markers among them (`drc`), the record, which holds
+release 1.1's figures, and six project steps that stop on the open nets
+(`views`, `views-read`, `views-read-fault`, `estimate-correlation`,
+`hold-buffers`, `hold-buffers-fault`). Its `make signoff` ended "signoff:
+19 passed, 7 failed". The ECO of runs 16 and 17 put no cell back; whether
+run 17 left any net open waits for its sign-off. Release 1.1 (run 12) has
+none of these. These points remain:
 
-* The ECO of run 14 routed 1,869 nets again, beside 81,018 held as special
-  wiring, for 783 hold buffers and 119 removals, and took 107 minutes. Its
-  own router counted no violation, but the sign-off found 52 spacing
-  markers on those nets. With a 5 ps hold margin before routing, 783
-  endpoints fell under the ECO's 10 ps on its extraction. A smaller ECO
-  (more hold repaired before routing, on the fitted clock-wire estimate) is
-  the next step and has not been tried.
-* Commit 6288537 stops the ECO putting removed cells back, which left the
-  five open nets. No run has tried it.
-* In run 14 the balance read the `reg_clk` to `core_clk` gap 12.4 ps from the
-  extraction, outside the 10 ps set for taking the flow's latency out
-  (8.0 ps on release 1.1's tree); the flow carries none.
+* The ECO routes its nets beside the others held as special wiring, and the
+  detailed router counts no violation where its checker finds end-of-line
+  and corner-spacing markers on M2 to M5. The rounds of flow/eco_check.tcl
+  take them down (52, 14, 7 and 5 on run 14's result, runs/eco_check.rst;
+  50, 19, 13 and 3 in run 17, runs/run_17.rst) but not to zero, and some pairs come back at the same spot after both
+  nets are routed afresh. A double-spacing rule on the rerouted nets left
+  the router with 360 violations and was stopped. Routing the ECO's nets
+  without held wiring, or holding fewer nets near them, has not been tried.
+* With a 5 ps hold margin before routing the ECO adds 783 to 854 hold
+  buffers and routes about 1,850 nets again. A 15 ps margin at global route
+  met 3,914 endpoints there (run 15), which would take the count past the
+  release 1.2 target, so the margin stays.
+* The balance adds whole stages of about 24 ps, so the refitted 12.4 ps
+  `reg_clk` latency moved the balance one stage rather than closing the gap:
+  on the tree of run 17 it stopped with `reg_clk` 10.7 ps before `core_clk`
+  on its estimate, where run 14's stopped 1.0 ps after, and the ECO's
+  extraction read hold 10.2 ps short before the ECO, against 2.3 ps in run 14.
 * The tree keeps 989 dummy loads of the tree builder (117 um2 in run 14,
   `scripts/clock_cells.tcl`); building it without them has not been tried.
 * The ECO runs after routing, on a fully wired database. `repair_timing`
