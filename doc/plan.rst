@@ -464,20 +464,23 @@ sessions side by side of about 6 GB each; confirms each marker in a box 1 um
 larger than the marker, since the checker also reports false markers at its
 tiles' edges; and routes the signal nets at each confirmed marker again, both
 sides plain and every other net held; a global route of the nets without
-wires gives them guides. Three rounds may route; a fourth only checks and
-leaves what remains to the sign-off. A second detailed route in the ECO's
+wires gives them guides. Up to six rounds may route, and one more only
+checks and leaves what remains to the sign-off. A second detailed route in the ECO's
 own session had left a net that it routed again with no wires, and that
 session keeps about 30 GB after its router, hence the sessions of their own
 (runs/eco_check.rst).
 
-The rounds do not close every marker. On run 14's result they took the 52
+Three rounds did not close every marker. On run 14's result they took the 52
 markers to 14, 7 and 5 (run 16), and in run 17 the ECO's 50 to 19, 13 and 3
-(runs/run_17.rst): the router again counts none where its
-checker finds corner spacing on M2, and some pairs came back at the same
-spot after both nets were routed afresh. Routing the nets at the markers
+(runs/run_17.rst). A fourth round on run 17's result routed the one signal
+net left at a marker, a fifth found none, and the sign-off's routing and LVS
+checks on that database found no marker and no open net (run 18), hence the
+six rounds. Several rounds are needed because the router counts no corner
+spacing on M2 where its checker finds it, even between two nets that it
+routes afresh, and some pairs came back at the same spot. Routing the nets at the markers
 with a double-spacing rule on every layer left the router with 360
-violations after four passes, and was stopped. What remains goes to the
-sign-off's routing check, which fails on it.
+violations after four passes, and was stopped. What the last round leaves
+goes to the sign-off's routing check, which fails on it.
 
 The ECO's search for a clear site for each new cell meets the held metal and
 the cells through a 10 um grid of bins. On run 14's database this gives the

@@ -161,10 +161,12 @@ export MAD_ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 # The router's checker runs in tiles of this size (um) over the nets that the
 # ECO routed; a marker counts once found again in a box this much (um) larger
 # than itself; the nets at confirmed markers are routed again for at most this
-# many rounds (flow/eco_drc.tcl).
+# many rounds (flow/eco_drc.tcl). Run 17's three rounds left 3 of its ECO's 50
+# markers at one spot; a fourth cleared them, and the sign-off's routing check
+# then found none (run 18). Rounds stop once one routes nothing.
 export MAD_ECO_DRC_TILE ?= 20
 export MAD_ECO_DRC_CONFIRM ?= 1
-export MAD_ECO_DRC_ROUNDS ?= 3
+export MAD_ECO_DRC_ROUNDS ?= 6
 # Checker sessions side by side, each of about 6 GB
 export MAD_ECO_DRC_JOBS ?= 4
 # Available memory (GB) that detailed routing waits for

@@ -311,3 +311,13 @@ failed its sign-off and wrote no record.
      - 3 markers left by the check's rounds (50 after the ECO)
      - 854 hold buffers added by the ECO, 28 taken out
      - run_17.rst
+   * - two more rounds of the router's check on run 17's result, then the final stage and ``signoff run --only routing,lvs,drc`` (run 18)
+     - ae6ed4a (run 17's database, check of c526e48 with six rounds)
+     - GDS; sign-off routing, LVS and DRC
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 markers and no open net at sign-off (routing, LVS)
+     - as run 17
+     - run_17.rst

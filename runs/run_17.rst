@@ -76,3 +76,29 @@ Sign-off
 
 The sign-off inside ``make signoff`` had not ended when this record was
 first written; its result follows once read.
+
+Run 18: more rounds on run 17's result
+--------------------------------------
+
+The check's driver of c526e48 on a copy of run 17's ``5_route.odb`` and its
+lists, with ``MAD_ECO_DRC_ROUNDS`` at 6 so that the fourth round could
+route::
+
+  [INFO FLW-0971] ECO check 3: 14 nets in 34 tiles, 5 markers on them, 3 found again, 2 not.
+  [INFO FLW-0973] ECO check 4: 1 nets routed again with 83054 held, 0 violations counted by the router, 55 s.
+  [INFO FLW-0971] ECO check 4: 1 nets in 6 tiles, 2 markers on them, 0 found again, 2 not.
+  [INFO FLW-0974] ECO check 5: no confirmed marker on the 1 nets of round 4.
+
+The clock net kept its wires and ``net29087`` was routed again. The final
+stage and the GDS were then made from that database, and ``signoff run
+--only routing,lvs,drc`` read it::
+
+  FAIL  lvs          7 of 8 items passed, 163 s
+          fail pending/*: nothing fails under the pending row nuthatch_mad:lvs: remove the row
+  FAIL  routing      5 of 6 items passed, 760 s
+          fail pending/*: nothing fails under the pending row nuthatch_mad:routing: remove the row
+
+Both fail only on their pending rows, which they no longer need: the routing
+check found no marker, open or short, and the LVS no open net. The DRC deck had not ended when this record was first written.
+The flow's default is now six rounds (``MAD_ECO_DRC_ROUNDS``).
+

@@ -135,7 +135,11 @@ none of these. These points remain:
   detailed router counts no violation where its checker finds end-of-line
   and corner-spacing markers on M2 to M5. The rounds of flow/eco_check.tcl
   take them down (52, 14, 7 and 5 on run 14's result, runs/eco_check.rst;
-  50, 19, 13 and 3 in run 17, runs/run_17.rst) but not to zero, and some pairs come back at the same spot after both
+  50, 19, 13 and 3 in run 17, runs/run_17.rst), and a fourth round on run
+  17's result closed the last spot, after which the sign-off's routing and
+  LVS checks found no marker and no open net there (run 18). The flow now
+  allows six rounds; no full run has used them yet. Three rounds were not
+  enough, and some pairs come back at the same spot after both
   nets are routed afresh. A double-spacing rule on the rerouted nets left
   the router with 360 violations and was stopped. Routing the ECO's nets
   without held wiring, or holding fewer nets near them, has not been tried.
