@@ -138,5 +138,8 @@ Since run 14 the ECO no longer puts cells back, sites its cells through a
 grid of bins, and is followed by the router's own checker, which finds the
 markers that the sign-off found and routes the nets at them again in rounds
 of their own (runs/eco_check.rst). The rounds shrink the markers without
-closing them: run 17 (runs/run_17.rst) left 3 of its ECO's 50. Release 1.1
-stays current.
+closing them in three rounds: run 17 (runs/run_17.rst) left 3 of its ECO's
+50 at one spot, and met every figure target of release 1.2 with the sign-off
+open only on those markers and the record. A fourth round on its database
+cleared them (run 18), and the flow now allows six. Release 1.1 stays current
+until a release run of that flow signs off.

@@ -303,13 +303,13 @@ failed its sign-off and wrote no record.
      - eco_check.rst
    * - ``make signoff`` of ed128a5 with the check's rounds of c526e48, refitted 12.4 ps ``reg_clk`` latency (run 17)
      - ae6ed4a (flow of ed128a5, check of c526e48)
-     - the flow to GDS; the ECO in 45 minutes and the router's check in four rounds
-     - +49.4 on the ECO's extraction
-     - 0 on the ECO's extraction
-     - +8.8 ps at FF on the ECO's extraction
+     - GDS, views and their read-back, every group of ``make signoff``: ``signoff: 25 passed, 1 failed``; ``signoff`` open on routing (3 markers) and record, and failing only on three pending rows no longer needed
+     - +48.9 at sign-off
+     - 0 at sign-off
+     - +8.8 ps at FF in every mode
      - 0
-     - 3 markers left by the check's rounds (50 after the ECO)
-     - 854 hold buffers added by the ECO, 28 taken out
+     - 3 routing markers left by the check's rounds (50 after the ECO); 0 DRC markers; no open net
+     - 51.8% of 43,768 um2; 2,206 hold-repair cells
      - run_17.rst
    * - two more rounds of the router's check on run 17's result, then the final stage and ``signoff run --only routing,lvs,drc`` (run 18)
      - ae6ed4a (run 17's database, check of c526e48 with six rounds)

@@ -74,8 +74,136 @@ clock net ``clknet_3_2_0_core_clk_regs``, which the rounds never route again.
 Sign-off
 --------
 
-The sign-off inside ``make signoff`` had not ended when this record was
-first written; its result follows once read.
+``make signoff`` ended "signoff: 25 passed, 1 failed", the one failure
+being the sign-off itself, which ended::
+
+  SIGNOFF FAIL nuthatch_mad (not signed off): 24 passed; failed: drc, lvs, parasitics; open: routing, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``drc``, ``lvs`` and ``parasitics`` failed only on their pending rows, which
+nothing failed under any more: no DRC marker, no open net, every net
+annotated. ``routing`` stayed open on its pending row with the three markers
+that the last round left::
+
+  fail rules/Lef58EolKeepOut/M5: 3 in .../routing/violations.txt: clknet_3_2_0_core_clk_regs and net29087 at 62.208 83.135 um, ...
+
+and ``record`` on runs/signoff.csv, which holds release 1.1's figures. Every
+project step passed: the views and their read-back, ``clock-slew`` (no tree
+pin over 83 ps at any corner or mode; the worst, 77.0 ps at SS, on
+``clkbuf_5_11_0_core_clk_regs_split1/A``), ``estimate-correlation``,
+``hold-buffers`` and the faults of each.
+
+Figures from the sign-off of run 17, against release 1.1 (run 12) and run 14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (run 12)
+     - Run 14
+     - Run 17
+     - Target of release 1.2
+   * - Hold-repair cells (``make hold-buffers``)
+     - 5,918
+     - 2,038
+     - 2,206
+     - at most 2,959
+   * - Their area
+     - 431.4 um2
+     - 148.6 um2
+     - 160.8 um2
+     - at most 215.7 um2
+   * - Their summed delay at FF
+     - 100.9 ns
+     - 33.0 ns
+     - 35.3 ns
+     - at most 50.4 ns
+   * - Hold cells within 50 ps of setup at SS
+     - 2
+     - 0
+     - 0
+     - 0
+   * - Setup at SS, ``func`` and ``msg_off``
+     - +30.2 ps
+     - +46.1 ps
+     - +48.9 ps
+     - at least +30.2 ps
+   * - Hold at SS, TT, FF (every mode)
+     - +32.4, +20.2, +7.5 ps
+     - +20.8, +13.4, +9.7 ps
+     - +24.4, +15.2, +8.8 ps
+     - at least +7.5 ps at FF
+   * - Port-register skew
+     - 48.6 ps
+     - 31.5 ps
+     - 31.1 ps
+     - at most 45.8 ps
+   * - Register clock slew at TT
+     - 46.9 ps
+     - 19.0 ps
+     - 18.5 ps
+     - at most 60 ps
+   * - Standard-cell area
+     - 11,474 um2
+     - 11,192 um2
+     - 11,205 um2
+     - below 11,474 um2
+   * - Peak-workload power (clock)
+     - 114.2 mW
+     - 114.1 mW (10.09)
+     - 114.1 mW (10.09)
+     - at most 114.2 mW
+   * - Static IR drop, VDD, VDD_MSG and VSS
+     - 1.69%, 2.20% and 2.15%
+     - 1.69%, 2.09% and 2.15%
+     - 1.70%, 2.09% and 2.15%
+     - at most 2.4%
+   * - SLVT share
+     - 5.43%
+     - 5.81%
+     - 5.79%
+     - at most release 1.1's, or the reason
+   * - Utilization
+     - 52.4%
+     - 51.7%
+     - 51.8%
+     - at most release 1.1's
+   * - Routing markers, DRC markers, open nets
+     - 0, 0, 0
+     - 52, 2, 5
+     - 3, 0, 0
+     - 0
+
+The extraction put ``reg_clk``'s registers 11.3 ps before ``core_clk``'s at
+SS (``make estimate-correlation``: 345.3 against 356.6 ps), where the balance
+had read 10.7 ps with the flow's latency: the flow's gap is now within 0.6 ps
+of the sign-off's. With ``reg_clk`` earlier than in run 14, the hold-repair
+cells on ``reg_clk`` to ``core_clk`` paths rose from 161 to 268
+(runs/hold_census_run_17.rst), and the ECO added 854 buffers against 783.
+The SLVT share stays above release 1.1's by 0.36 points, from the repairs
+before routing; hold at SS and TT stays below release 1.1's, since hold is
+repaired to 5 ps before routing and to 10 ps by the ECO.
+
+Worst paths
+-----------
+
+Setup, ``func`` at SS (``msg_off`` is the same path)::
+
+  Startpoint: u_frontend.u_correlator.chirp[0]$_SDFFE_PP0P_
+  Endpoint: u_frontend.u_correlator.g_lane[2].u_lane.u_rom.sin_value[5]$_DFF_P_
+                                        0.0489   slack (MET)
+
+Hold at FF, a shift path, the same in every mode::
+
+  Startpoint: u_frontend.u_correlator.g_lane[0].u_lane.lag[0]$_SDFFCE_PN0P_
+  Endpoint: u_frontend.u_correlator.job_lag[0][6]$_SDFFCE_PN0P_
+                                        0.0088   slack (MET)
+
+Layout
+------
+
+.. image:: run_17_layout.png
+
+Drawn from run 17's final database by ``make layout-picture``.
 
 Run 18: more rounds on run 17's result
 --------------------------------------

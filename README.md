@@ -38,11 +38,20 @@ that the ECO had put back, and the routing check found 52 spacing markers
 where the ECO's routes met metal that it held. The ECO no longer puts cells
 back, and the checker rounds took run 14's 52 markers to 5 on its database
 without closing them (runs 15 and 16, runs/eco_check.rst). Run 17 (runs/run_17.rst), a `make signoff` of ed128a5 whose checker
-rounds were replaced by those of c526e48 before its ECO, took the ECO's 50
-markers to 3 in three rounds, at one spot on M5 beside a clock net, so its
-routing check cannot pass; its ECO read +49.4 ps of setup at SS and +8.8 ps of
-hold at FF. Its sign-off had not ended at this commit (c526e48 and the
-records after it).
+rounds were replaced by those of c526e48 before its ECO, is the nearest to a
+release so far: "signoff: 25 passed, 1 failed", with the sign-off open only on
+3 routing markers at one spot on M5 beside a clock net, which its last round
+left, and on the record. It met every figure target of release 1.2: 2,206
+hold-repair cells (160.8 um2, 35.3 ns at FF, none near setup), +48.9 ps of
+setup at SS, +8.8 ps of hold at FF, 31.1 ps of port-register skew, no tree pin
+over 83 ps (worst 77.0 ps at SS), 11,205 um2 of cells and 114.1 mW. A fourth
+round on its database cleared the 3 markers, after which the sign-off's
+routing, LVS and DRC checks found nothing there (run 18); the flow now allows
+six rounds (a63f107), and no full run has used them. Release 1.2 waits for a
+release run of that flow. Hold at SS and TT (+24.4 and +15.2 against +32.4
+and +20.2 ps) and the SLVT share (5.79 against 5.43%) stay on the wrong side
+of release 1.1's: hold is repaired to 5 ps before routing and to 10 ps by the
+ECO, and the repairs before routing use slightly more SLVT.
 
 ## Targets
 
@@ -120,16 +129,11 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 ## Open
 
-signoff/pending lists what run 14 (commit 6e12d2e), the last run whose
-sign-off has been read, left open: five open nets (`lvs`, `parasitics`,
-`routing`), 52 spacing markers on the nets that its ECO routed again
-(`routing`) with two DRC markers among them (`drc`), the record, which holds
-release 1.1's figures, and six project steps that stop on the open nets
-(`views`, `views-read`, `views-read-fault`, `estimate-correlation`,
-`hold-buffers`, `hold-buffers-fault`). Its `make signoff` ended "signoff:
-19 passed, 7 failed". The ECO of runs 16 and 17 put no cell back; whether
-run 17 left any net open waits for its sign-off. Release 1.1 (run 12) has
-none of these. These points remain:
+signoff/pending lists what run 17 left open: the 3 routing markers
+(`routing`) and the record, which holds release 1.1's figures (`record`).
+Its `make signoff` ended "signoff: 25 passed, 1 failed", every project
+step passing; the LVS, parasitics and DRC rows of run 14 are gone, since
+nothing failed under them. These points remain:
 
 * The ECO routes its nets beside the others held as special wiring, and the
   detailed router counts no violation where its checker finds end-of-line
@@ -150,8 +154,11 @@ none of these. These points remain:
 * The balance adds whole stages of about 24 ps, so the refitted 12.4 ps
   `reg_clk` latency moved the balance one stage rather than closing the gap:
   on the tree of run 17 it stopped with `reg_clk` 10.7 ps before `core_clk`
-  on its estimate, where run 14's stopped 1.0 ps after, and the ECO's
-  extraction read hold 10.2 ps short before the ECO, against 2.3 ps in run 14.
+  on its estimate, where run 14's stopped 1.0 ps after. The flow's gap now
+  agrees with the extraction's (-11.3 ps) within 0.6 ps, but the earlier
+  `reg_clk` took the hold cells on `reg_clk` to `core_clk` paths from 161 to
+  268, and the ECO's extraction read hold 10.2 ps short before the ECO,
+  against 2.3 ps in run 14. A finer last balance stage has not been tried.
 * The tree keeps 989 dummy loads of the tree builder (117 um2 in run 14,
   `scripts/clock_cells.tcl`); building it without them has not been tried.
 * The ECO runs after routing, on a fully wired database. `repair_timing`
