@@ -92,6 +92,12 @@ pin over 83 ps at any corner or mode; the worst, 77.0 ps at SS, on
 ``clkbuf_5_11_0_core_clk_regs_split1/A``), ``estimate-correlation``,
 ``hold-buffers`` and the faults of each.
 
+``signoff run --release`` on the same build, run after ``make signoff``
+for the record only, ended "SIGNOFF FAIL nuthatch_mad (not signed off): 24
+passed; failed: routing, drc, lvs, parasitics, record" in 21 minutes, on the
+same markers, the record and the three pending rows that nothing failed
+under.
+
 Figures from the sign-off of run 17, against release 1.1 (run 12) and run 14:
 
 .. list-table::
