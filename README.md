@@ -11,7 +11,7 @@ supply VDD_MSG.
 
 ![Layout of release 1.1 (run 12): memories blue, VDD_MSG cells tan in the fence, always-on cells grey, M7 bands pale blue](runs/final_layout.png)
 
-**Status: release 1.1 (commit aa9fffe) is signed off and current. Main's later flow is not signed off (run 14, below).** RTL frozen at
+**Status: release 1.1 (commit aa9fffe) is signed off and current. Main's later flow is not signed off (runs 14 and 17, below).** RTL frozen at
 2e3afaf, with one change after freeze (ae6ed4a, the `m_axis_tlast` reset,
 from the four-state simulation). The release run (run 12,
 runs/release_1_1.rst) was one `make signoff` from a clean checkout of
@@ -37,7 +37,7 @@ of cells and 114.1 mW, and did not sign off: five nets were open on cells
 that the ECO had put back, and the routing check found 52 spacing markers
 where the ECO's routes met metal that it held. The ECO no longer puts cells
 back, and the checker rounds took run 14's 52 markers to 5 on its database
-without closing them (runs 15 and 16, runs/eco_check.rst). Run 17 (runs/run_17.rst), a `make signoff` of ed128a5 whose checker
+without closing them (runs 15 and 16, on the flow of 6e12d2e and the ECO and check of ec40197 to c526e48, runs/eco_check.rst). Run 17 (runs/run_17.rst), a `make signoff` of ed128a5 whose checker
 rounds were replaced by those of c526e48 before its ECO, is the nearest to a
 release so far: "signoff: 25 passed, 1 failed", with the sign-off open only on
 3 routing markers at one spot on M5 beside a clock net, which its last round
@@ -46,8 +46,9 @@ hold-repair cells (160.8 um2, 35.3 ns at FF, none near setup), +48.9 ps of
 setup at SS, +8.8 ps of hold at FF, 31.1 ps of port-register skew, no tree pin
 over 83 ps (worst 77.0 ps at SS), 11,205 um2 of cells and 114.1 mW. A fourth
 round on its database cleared the 3 markers, after which the sign-off's
-routing, LVS and DRC checks found nothing there (run 18); the flow now allows
-six rounds (a63f107), and no full run has used them. Release 1.2 waits for a
+routing, LVS and DRC checks found nothing there (run 18: run 17's database,
+the check of c526e48 with six rounds); the flow allows six rounds from
+a63f107 on, and no full run has used them. Release 1.2 waits for a
 release run of that flow. Hold at SS and TT (+24.4 and +15.2 against +32.4
 and +20.2 ps) and the SLVT share (5.79 against 5.43%) stay on the wrong side
 of release 1.1's: hold is repaired to 5 ps before routing and to 10 ps by the
@@ -129,7 +130,8 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 ## Open
 
-signoff/pending lists what run 17 left open: the 3 routing markers
+signoff/pending lists what run 17 (ed128a5 with the check of c526e48), the
+last sign-off run, left open: the 3 routing markers
 (`routing`) and the record, which holds release 1.1's figures (`record`).
 Its `make signoff` ended "signoff: 25 passed, 1 failed", every project
 step passing; the LVS, parasitics and DRC rows of run 14 are gone, since
@@ -148,12 +150,13 @@ nothing failed under them. These points remain:
   the router with 360 violations and was stopped. Routing the ECO's nets
   without held wiring, or holding fewer nets near them, has not been tried.
 * With a 5 ps hold margin before routing the ECO adds 783 to 854 hold
-  buffers and routes about 1,850 nets again. A 15 ps margin at global route
-  met 3,914 endpoints there (run 15), which would take the count past the
+  buffers and routes about 1,850 nets again (runs 14 and 17, commits 6e12d2e
+  and ed128a5). A 15 ps margin at global route met 3,914 endpoints there
+  (run 15, the tree of run 14 with the flow of 6e12d2e), which would take the count past the
   release 1.2 target, so the margin stays.
 * The balance adds whole stages of about 24 ps, so the refitted 12.4 ps
   `reg_clk` latency moved the balance one stage rather than closing the gap:
-  on the tree of run 17 it stopped with `reg_clk` 10.7 ps before `core_clk`
+  on the tree of run 17 (ed128a5) it stopped with `reg_clk` 10.7 ps before `core_clk`
   on its estimate, where run 14's stopped 1.0 ps after. The flow's gap now
   agrees with the extraction's (-11.3 ps) within 0.6 ps, but the earlier
   `reg_clk` took the hold cells on `reg_clk` to `core_clk` paths from 161 to
