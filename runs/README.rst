@@ -3,10 +3,11 @@ Runs
 
 One row per run of the layout flow that decided something. Slacks are setup
 at the SS corner in ``func`` unless stated. A record of each run is in the file
-named in the last column. runs/signoff.csv holds the main figures of the
-last sign-off run that passed (run 12), written by ``signoff run --record`` on
-its build (``make signoff-full SIGNOFF_ARGS=--record`` runs the same). Run 14
-failed its sign-off and wrote no record.
+named in the last column. runs/signoff.csv holds the main figures of
+run 17, written by ``signoff run --record`` on its build after the run
+(``make signoff-full SIGNOFF_ARGS=--record`` runs the same); until then it
+held those of run 12, the last sign-off run that passed. Run 14 failed its
+sign-off and wrote no record.
 
 .. list-table::
    :header-rows: 1

@@ -236,3 +236,18 @@ Both fail only on their pending rows, which they no longer need: the routing
 check found no marker, open or short, and the LVS no open net. The DRC deck had not ended when this record was first written.
 The flow's default is now six rounds (``MAD_ECO_DRC_ROUNDS``).
 
+
+The record of run 17
+--------------------
+
+Release 1.1's record lay more than 2% from this layout (cell area 11,474.2
+against 11,204.6 um2, wire length 494,484 against 472,918 um), so ``signoff
+run --record -j 14`` read run 17's build once more, with the pending list of
+its checkout, in 994 s, and wrote runs/signoff.csv::
+
+  figures: bench_occasion_cycles=3.4078e+05 bench_power_window_start_ns=3.1567e+05 bench_power_window_end_ns=3.4645e+05 synth_cells=75849 die_area_um2=45634 core_area_um2=43768 cell_area_um2=11205 wire_length_um=4.7292e+05 power_mw=114.09 period_ns=1.0172 setup_slack_ns=0.048901 hold_slack_ns=0.008777 timed_endpoints=85196 exceptions=2 excepted_endpoints=0
+  SIGNOFF FAIL nuthatch_mad (not signed off): 24 passed; failed: drc, lvs, parasitics, record; open: routing; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The verdict is that of run 17's sign-off: the same 3 routing markers, and
+pending rows of run 14 that nothing failed under (record among them, since a
+recording run compares nothing).

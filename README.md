@@ -85,8 +85,9 @@ ECO, and the repairs before routing use slightly more SLVT.
 
 The `signoff` figures come from the `signoff run` inside the `make signoff`
 of release 1.1's release run (run 12, aa9fffe, build/signoff/full). Power at the peak-workload window is
-114.2 mW (fakeram power is an estimate). runs/signoff.csv holds these
-figures, written by a `signoff run --record` on run 12's build. The
+114.2 mW (fakeram power is an estimate). runs/signoff.csv held these
+figures, written by a `signoff run --record` on run 12's build, until it was
+recorded again on run 17's build (see "Open"). The
 same run counted 5,918 hold buffers, 2 of them on paths within 50 ps of setup
 at SS (`make hold-buffers`).
 
@@ -130,12 +131,15 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 ## Open
 
-signoff/pending lists what run 17 (ed128a5 with the check of c526e48), the
-last sign-off run, left open: the 3 routing markers
-(`routing`) and the record, which holds release 1.1's figures (`record`).
-Its `make signoff` ended "signoff: 25 passed, 1 failed", every project
-step passing; the LVS, parasitics and DRC rows of run 14 are gone, since
-nothing failed under them. These points remain:
+signoff/pending is empty. Run 17 (ed128a5 with the check of c526e48), the
+last sign-off run, left 3 routing markers at one spot, and a fourth round
+of the check on its result closed them (run 18); the flow now allows six
+rounds. runs/signoff.csv holds run 17's figures, written by `signoff run
+--record` on its build (cell area 11,204.6 um2, wire length 472,918 um,
+setup +48.9 ps, hold +8.8 ps, 114.09 mW), since release 1.1's lie more than
+2% from main's layout (11,474.2 um2 and 494,484 um). A release run of this
+flow has not been made yet; if it leaves a marker, the routing check fails
+with no pending row to hold it. These points remain:
 
 * The ECO routes its nets beside the others held as special wiring, and the
   detailed router counts no violation where its checker finds end-of-line
