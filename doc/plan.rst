@@ -475,7 +475,9 @@ markers to 14, 7 and 5 (run 16), and in run 17 the ECO's 50 to 19, 13 and 3
 (runs/run_17.rst). A fourth round on run 17's result routed the one signal
 net left at a marker, a fifth found none, and the sign-off's routing and LVS
 checks on that database found no marker and no open net (run 18), hence the
-six rounds. Several rounds are needed because the router counts no corner
+six rounds. The release run of release 1.2 (run 19, runs/run_19.rst) took
+the ECO's 50 markers to 19, 13, 3 and 0 in four rounds, and a fifth found
+none; its sign-off found no routing marker. Several rounds are needed because the router counts no corner
 spacing on M2 where its checker finds it, even between two nets that it
 routes afresh, and some pairs came back at the same spot. Routing the nets at the markers
 with a double-spacing rule on every layer left the router with 360

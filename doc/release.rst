@@ -1,18 +1,34 @@
-Nuthatch-MAD 1.1
+Nuthatch-MAD 1.2
 ================
 
-Nuthatch-MAD 1.1 is the MsgA detector block, hardened flat in ASAP7 at
+Nuthatch-MAD 1.2 is the MsgA detector block, hardened flat in ASAP7 at
 983.04 MHz, with the switched VDD_MSG domain. It is released at commit
-aa9fffe. The RTL is the frozen one of 2e3afaf with one later change
-(ae6ed4a, the ``m_axis_tlast`` reset).
+cdd5057. The RTL, outline, memories, power grid, bumps and limits are those
+of release 1.1 (commit aa9fffe); the RTL is the frozen one of 2e3afaf with
+one later change (ae6ed4a, the ``m_axis_tlast`` reset).
 
-Release 1.1 differs from release 1.0 (commit 6c799ed) in its ECO stage
-alone. The full ECO (flow/eco.tcl) now runs on the routed database. It swaps
-three cells to SLVT for setup and eleven drivers for slew, adds 28 hold
-buffers where any mode keeps less than 8 ps of hold, and routes only the 55
-nets that changed. Setup at SS rises from +18.9 to +30.2 ps and hold at FF
-from +1.2 to +7.5 ps. Placement, the clock tree and every other wire are
-those of release 1.0.
+Release 1.2 changes the flow, the SDC and the documents. It recovers the
+surplus hold-repair cells of release 1.1 and builds the clock trees to a
+clock-path slew limit of their own:
+
+* each memory is clocked through a buffer of its own, fed from the register
+  tree two stages above its nearest leaf, and the tree's nets are held to the SDC's 83 ps
+  clock-path limit (``set_max_transition -clock_path``, derived in the
+  specification, "Clock tree"), which ``make clock-slew`` checks at every
+  tree pin, corner and mode;
+* the clock-wire estimate is fitted to the extraction (``make
+  estimate-correlation`` now reports wire delay and resistance), and the
+  flow-only ``reg_clk`` source latency is refitted to 12.4 ps;
+* hold is repaired to 5 ps before routing, where the estimates were up to
+  166 ps pessimistic at FF, and to 10 ps by the ECO on its own extraction of
+  the routed database, which also takes out hold-repair cells that the
+  extraction shows are not needed;
+* after the ECO, the router's own checker runs over the ECO's routed nets in
+  rounds and routes the nets at each confirmed marker again.
+
+Placement, the clock trees and the wiring therefore differ from release
+1.1's. The outline, pins, M7 bands, power grid and bumps do not, and the
+integration notes hold for both, with the figures of release 1.2.
 
 Views
 -----
@@ -27,81 +43,119 @@ To build them, link ``build/`` to a folder outside the checkout and run:
 
 * ``make signoff``: the flow to GDS on 12 threads, the views with their
   read-back, the project's checks with their faults and ``signoff run``. It
-  ends with ``signoff: N passed, N failed`` and took 2 hours 4 minutes on a
-  15-core machine.
+  ends with ``signoff: N passed, N failed`` and took 3 hours 9 minutes on a
+  15-core machine in run 19, 37 minutes of it in the router's check
+  after the ECO.
 * ``make views``: the views alone, from the routed database in ``build/``.
   ``make views-check`` and ``make views-read`` then read them back.
 
 Figures
 -------
 
-The figures come from the release run (run 12): one ``make signoff`` from a
-clean checkout of aa9fffe with an empty build folder, which ended
-"signoff: 24 passed, 0 failed" with "SIGNOFF PASS nuthatch_mad: 29 passed", and ``signoff run --release`` on
-the same build, which ended "SIGNOFF PASS nuthatch_mad: 29 passed".
+The figures come from the release run (run 19): one ``make signoff`` from a
+clean checkout of cdd5057 with an empty build folder, which ended
+"signoff: 26 passed, 0 failed" with "SIGNOFF PASS nuthatch_mad: 29 passed",
+and ``signoff run --release`` on the same build, which ended "SIGNOFF PASS
+nuthatch_mad: 29 passed". Release 1.1's come from its release run (run 12).
 
-.. list-table:: Main sign-off figures, run 12
+.. list-table:: Main sign-off figures, run 19 against run 12
    :header-rows: 1
 
    * - Item
      - Limit
-     - Run 12
+     - Release 1.1 (run 12)
+     - Release 1.2 (run 19)
    * - Setup at SS, ``func`` and ``msg_off``
      - 0 ps
      - +30.2 ps
+     - +49.0 ps
    * - Hold at SS, TT and FF, every mode
      - 0 ps
      - +32.4, +20.2 and +7.5 ps
-   * - Port-register skew at SS
-     - 50.9 ps
+     - +24.3, +15.1 and +8.9 ps
+   * - Hold-repair cells: count, area, summed delay at FF
+     - half of release 1.1's
+     - 5,918, 431.4 um2, 100.9 ns
+     - 2,206, 160.8 um2, 35.3 ns
+   * - Port-register skew, worst corner
+     - 50.9 ps (45.8 ps for release 1.2)
      - 48.6 ps
+     - 31.1 ps
    * - Clock slew at the registers, TT
      - 60 ps
      - 46.9 ps
+     - 18.5 ps
+   * - Worst clock-tree pin at SS
+     - 83 ps (release 1.2's SDC)
+     - 102.0 ps, 14 pins over
+     - 77.0 ps, none over
    * - Data slew at SS
      - 320 ps
      - 285.7 ps
+     - 269.4 ps
+   * - Standard-cell area
+     - below release 1.1's
+     - 11,474 um2
+     - 11,205 um2
+   * - Power in the peak-workload window, of it the clock network
+     - not above release 1.1's
+     - 114.2 and 10.05 mW
+     - 114.1 and 10.09 mW
    * - Static IR drop, VDD, VDD_MSG and VSS
      - 2.4%
      - 1.69%, 2.20% and 2.15%
-   * - Power in the peak-workload window
-     -
-     - 114.2 mW
+     - 1.70%, 2.09% and 2.15%
    * - Occasion cycles, full workload
      - 491,520
+     - 340,782
      - 340,782
    * - Outline
      - 1.5:1, 45,640 um2
      - 261.63 x 174.42 um, 45,634 um2
+     - the same
    * - Utilization, cells and macros
      - 53%
      - 52.4%
+     - 51.8%
    * - SLVT share
      - 32%
      - 5.43%
+     - 5.79%
    * - Routing rule violations
+     - 0
      - 0
      - 0
    * - DRC and LVS
      - no error beyond a stock block's
      - pass
+     - pass
    * - Scan shift, 16 chains
      - every bit
      - 0 wrong
+     - 0 wrong
+
+Hold at SS and TT and the SLVT share moved the wrong way. Hold is now
+repaired to 5 ps before routing and to 10 ps by the ECO, where release 1.1
+repaired to 15 ps on estimates that read it pessimistically; FF binds, and
+it is better. The SLVT share is 0.36 points higher, from the repairs before
+routing. VDD's static drop rose by 0.01 point. Power is within 0.1 mW of
+release 1.1's; the hold-repair cells draw 79 against 207 uW, and the clock
+network 0.04 mW more.
 
 Known issues
 ------------
 
-* Port skew is 48.6 ps of 50.9 ps at SS, with little margin. It rests on
-  the flow's 45 ps ``reg_clk`` source latency, which corrects the placement
-  and global-route estimates that put ``reg_clk`` 46 to 54 ps early against
-  the extraction. The correction was fitted to two passes and needs a new
-  fit after any change to the clock tree. Hold at FF keeps 7.5 ps.
-* Three leaf buffers of ``core_clk`` read 93 ps of slew at their inputs at
-  TT, and the memory clock pins up to 91.8 ps. The leaves sit in the channel
-  between RE1 and RE2, about 100 um from the BUFx8 that drives them. Sign-off
-  judges only the register clock pins, and the tree builder's settings have
-  not been changed for these.
+* The ECO's routes meet held metal where the detailed router counts no
+  violation, and the router's own checker then routes the nets at each
+  confirmed marker again, in rounds. Run 19 needed four rounds of routing
+  and one of checking. The number of rounds that another layout needs is
+  not known ahead; the flow allows six, and a marker left after them fails
+  the sign-off's routing check.
+* ``reg_clk`` carries a flow-only source latency of 12.4 ps, derived in the
+  specification ("Clock-wire estimate"). The balance adds whole stages of
+  about 24 ps, and it stopped with ``reg_clk`` 10.7 ps before ``core_clk``
+  on its estimate, 11.2 ps on the extraction. The latency needs a new fit
+  after any change to the clock tree.
 * The memories are the kit's fakeram views with a typical corner only, so
   their timing and power are estimates. Their 10% derate and the block's
   5% derate are not carried in the Liberty models, and the chip's analysis
@@ -119,27 +173,22 @@ Known issues
 * The power-down fault run names no net after "the first of them" in its
   failure message.
 
-After release 1.1
------------------
+Release 1.1
+-----------
 
-Release 1.1 stays the current release. The next one was to recover the
-surplus hold buffers and build the clock tree to a clock-path slew limit of
-its own on the same RTL, outline, memories and limits. Its release run
-(run 14, commit 6e12d2e) left 2,038 hold-repair cells against release 1.1's
-5,918, met the new 83 ps clock-path limit at every tree pin, corner and mode,
-and kept +46.1 ps of setup at SS and +9.7 ps of hold at FF, but it did not
-sign off. The LVS found five nets open, each on a hold cell that the ECO had
-taken out and put back, and the routing check found 52 spacing markers on
-the 1,869 nets that the ECO routed again. The ECO no longer puts cells back
-(commit 6288537), and that flow has not been run yet. The run record is
-runs/release_1_2.rst.
+Release 1.1 (commit aa9fffe, run 12) differs from release 1.0 (commit
+6c799ed) in its ECO stage alone: the full ECO on the routed database swaps
+three cells to SLVT for setup and eleven drivers for slew, adds 28 hold
+buffers and routes only the 55 nets that changed. Its known issues that
+release 1.2 closes: port-register skew of 48.6 ps of 50.9 ps on a 45 ps
+flow-only ``reg_clk`` latency, fitted to two passes; three ``core_clk``
+leaf buffers at 93 ps and memory clock pins at 91.8 ps of slew at TT, which
+the sign-off did not judge; and 5,918 hold-repair cells.
 
-Since run 14 the ECO no longer puts cells back, sites its cells through a
-grid of bins, and is followed by the router's own checker, which finds the
-markers that the sign-off found and routes the nets at them again in rounds
-of their own (runs/eco_check.rst). The rounds shrink the markers without
-closing them in three rounds: run 17 (runs/run_17.rst) left 3 of its ECO's
-50 at one spot, and met every figure target of release 1.2 with the sign-off
-open only on those markers and the record. A fourth round on its database
-cleared them (run 18), and the flow now allows six. Release 1.1 stays current
-until a release run of that flow signs off.
+Release 1.2's first release run (run 14, commit 6e12d2e, runs/release_1_2.rst)
+did not sign off: five nets were open on cells that the ECO had put back,
+and the routing check found 52 spacing markers on the ECO's routes. The ECO
+no longer puts cells back, and the router's check after it was added
+(runs/eco_check.rst). Run 17 (runs/run_17.rst), a trial of that flow, left
+3 markers after three rounds; a fourth cleared them, and the flow allows
+six.

@@ -4,10 +4,11 @@ Runs
 One row per run of the layout flow that decided something. Slacks are setup
 at the SS corner in ``func`` unless stated. A record of each run is in the file
 named in the last column. runs/signoff.csv holds the main figures of
-run 17, written by ``signoff run --record`` on its build after the run
-(``make signoff-full SIGNOFF_ARGS=--record`` runs the same); until then it
-held those of run 12, the last sign-off run that passed. Run 14 failed its
-sign-off and wrote no record.
+release 1.2's release run (run 19), written by ``signoff run --record`` on
+its build (``make signoff-full SIGNOFF_ARGS=--record`` runs the same).
+Before that run it held run 17's, recorded on run 17's build, and before
+that those of run 12, release 1.1's release run. Run 14 failed its sign-off
+and wrote no record.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +323,13 @@ sign-off and wrote no record.
      - 0 markers and no open net at sign-off (routing, LVS)
      - as run 17
      - run_17.rst
+   * - release run of release 1.2: ``make signoff`` of cdd5057, then ``signoff run --release`` and ``--record`` on its build (run 19)
+     - ae6ed4a (flow of a63f107, record of run 17)
+     - GDS, views and their read-back, every group of ``make signoff``: ``signoff: 26 passed, 0 failed``, "SIGNOFF PASS nuthatch_mad: 29 passed", and the same from ``--release``
+     - +49.0 at sign-off
+     - 0 at sign-off
+     - +8.9 ps at FF in every mode
+     - 0
+     - 0 routing markers after four rounds of the router's check (50 after the ECO); 0 DRC markers; no open net
+     - 51.8% of 43,768 um2; 11,205 um2; 2,206 hold-repair cells
+     - run_19.rst

@@ -9,87 +9,79 @@ channel estimates leave on a 128-bit AXI4-Stream. The block is hardened flat in
 ASAP7 at 983.04 MHz, and the estimate-and-cancel side sits on the switched
 supply VDD_MSG.
 
-![Layout of release 1.1 (run 12): memories blue, VDD_MSG cells tan in the fence, always-on cells grey, M7 bands pale blue](runs/final_layout.png)
+![Layout of release 1.2 (run 19): memories blue, VDD_MSG cells tan in the fence, always-on cells grey, M7 bands pale blue](runs/final_layout.png)
 
-**Status: release 1.1 (commit aa9fffe) is signed off and current. Main's later flow is not signed off (runs 14 and 17, below).** RTL frozen at
-2e3afaf, with one change after freeze (ae6ed4a, the `m_axis_tlast` reset,
-from the four-state simulation). The release run (run 12,
-runs/release_1_1.rst) was one `make signoff` from a clean checkout of
-aa9fffe with an empty build folder: the flow to GDS with the full ECO, the
-views with their read-back, every project script with its fault, and
-`signoff run` on every group, mode and corner. It ended "signoff: 24 passed, 0 failed" and
-"SIGNOFF PASS nuthatch_mad: 29 passed", and `signoff run --release` on the
-same build ended "SIGNOFF PASS nuthatch_mad: 29 passed". The figures in the
-table below come from run 12 (commit aa9fffe). To rebuild release 1.1,
-check out aa9fffe, link `build/` to an empty folder and run `make signoff`.
+**Status: release 1.2 (commit cdd5057) is signed off and current.** RTL
+frozen at 2e3afaf, with one change after freeze (ae6ed4a, the
+`m_axis_tlast` reset, from the four-state simulation). The release run (run
+19, runs/run_19.rst) was one `make signoff` from a clean checkout of cdd5057
+with an empty build folder: the flow to GDS with the ECO and the router's
+check after it, the views with their read-back, every project script with
+its fault, and `signoff run` on every group, mode and corner. It ended
+"signoff: 26 passed, 0 failed" and "SIGNOFF PASS nuthatch_mad: 29 passed",
+and `signoff run --release` on the same build ended "SIGNOFF PASS
+nuthatch_mad: 29 passed". A `signoff run --record` on that build wrote
+runs/signoff.csv. The figures in the table below come from run 19 (commit
+cdd5057).
 
-**Release 1.2 is not out.** Main carries the hold-recovery and clock
-work on the same RTL, outline, memories and limits: memories clocked
-through their own buffers, tree nets held to the SDC's new 83 ps clock-path
-limit, a clock-wire estimate fitted to the extraction with a refitted 12.4 ps
-flow-only `reg_clk` latency, a 5 ps hold margin before routing, and an ECO
-that restores hold on its own extraction and then runs the router's own
-checker over its routes in rounds. Its first release run (run 14,
-runs/release_1_2.rst, commit 6e12d2e) left 2,038 hold-repair cells against
-5,918 (148.6 against 431.4 um2), with +46.1 ps of setup at SS, +9.7 ps of
-hold at FF, 31.5 ps of port-register skew, no tree pin over 83 ps, 11,192 um2
-of cells and 114.1 mW, and did not sign off: five nets were open on cells
-that the ECO had put back, and the routing check found 52 spacing markers
-where the ECO's routes met metal that it held. The ECO no longer puts cells
-back, and the checker rounds took run 14's 52 markers to 5 on its database
-without closing them (runs 15 and 16, on the flow of 6e12d2e and the ECO and check of ec40197 to c526e48, runs/eco_check.rst). Run 17 (runs/run_17.rst), a `make signoff` of ed128a5 whose checker
-rounds were replaced by those of c526e48 before its ECO, is the nearest to a
-release so far: "signoff: 25 passed, 1 failed", with the sign-off open only on
-3 routing markers at one spot on M5 beside a clock net, which its last round
-left, and on the record. It met every figure target of release 1.2: 2,206
-hold-repair cells (160.8 um2, 35.3 ns at FF, none near setup), +48.9 ps of
-setup at SS, +8.8 ps of hold at FF, 31.1 ps of port-register skew, no tree pin
-over 83 ps (worst 77.0 ps at SS), 11,205 um2 of cells and 114.1 mW. A fourth
-round on its database cleared the 3 markers, after which the sign-off's
-routing, LVS and DRC checks found nothing there (run 18: run 17's database,
-the check of c526e48 with six rounds); the flow allows six rounds from
-a63f107 on, and no full run has used them. Release 1.2 waits for a
-release run of that flow. Hold at SS and TT (+24.4 and +15.2 against +32.4
-and +20.2 ps) and the SLVT share (5.79 against 5.43%) stay on the wrong side
-of release 1.1's: hold is repaired to 5 ps before routing and to 10 ps by the
-ECO, and the repairs before routing use slightly more SLVT.
+Release 1.2 keeps release 1.1's RTL, outline, memories, power grid, bumps
+and limits, and changes the flow, the SDC and the documents (doc/release.rst):
+memories clocked through their own buffers, every clock-tree pin held to the
+SDC's 83 ps clock-path limit, a clock-wire estimate fitted to the extraction
+with a refitted 12.4 ps flow-only `reg_clk` latency, a 5 ps hold margin
+before routing, and an ECO that restores hold on its own extraction and is
+followed by the router's own checker in rounds. Against release 1.1 it has
+2,206 hold-repair cells against 5,918 (160.8 against 431.4 um2, 35.3
+against 100.9 ns summed at FF), +49.0 against +30.2 ps of setup at SS, +8.9
+against +7.5 ps of hold at FF, 31.1 against 48.6 ps of port-register skew,
+11,205 against 11,474 um2 of cells and 114.1 against 114.2 mW. Hold at SS
+and TT (+24.3 and +15.1 against +32.4 and +20.2 ps) and the SLVT share
+(5.79 against 5.43%) stay on the wrong side of release 1.1's: hold is
+repaired to 5 ps before routing and to 10 ps by the ECO, where release 1.1
+repaired to 15 ps on pessimistic estimates, and the repairs before routing
+use slightly more SLVT.
+
+Release 1.1 (commit aa9fffe, run 12, runs/release_1_1.rst) stays
+buildable from its commit: check out aa9fffe, link `build/` to an empty
+folder and run `make signoff`.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, SS | 0 ps | +30.2 ps in `func` and `msg_off`, +3,498 ps in `scan_shift` | release run (run 12), `signoff` slack | aa9fffe |
-| Hold, every mode and corner | 0 ps | +32.4 ps at SS, +20.2 at TT, +7.5 at FF, the same path (`u_regs.det_thr[0]` to `u_ingress.occ_copy[24]`) in every mode | release run (run 12), `signoff` slack | aa9fffe |
-| Port-register skew | 50.9 ps | 48.6 ps at SS | release run (run 12), `signoff` clocks | aa9fffe |
-| Clock slew at the registers | 60 ps at TT | 46.9 ps (70.3 ps at SS) | release run (run 12), `signoff` clocks and `make clock-slew` | aa9fffe |
-| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 285.7 ps at SS against 320 ps (the ECO swaps 11 drivers of pins over 288 ps to SLVT) | release run (run 12), `signoff` electrical | aa9fffe |
-| `core_clk` and `reg_clk` balance | balanced | mean arrival at SS 357.7 and 369.0 ps, extracted | release run (run 12), `make estimate-correlation` | aa9fffe |
-| Occasion cycles, full workload | at most 491,520 | 340,782 | release run (run 12), `signoff` bench, run `workload` | aa9fffe |
-| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | release run (run 12), `make residual-latency` on the RTL, in `make signoff` | aa9fffe |
-| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.69%, VDD_MSG 2.20%, VSS 2.15% | release run (run 12), `signoff` ir | aa9fffe |
-| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.74%, VDD_MSG 2.70%, VSS 2.80% | release run (run 12), `make grid-model` on the release run's placement | aa9fffe |
-| SLVT share | at most 32% of cells | 5.43% (4,704 of 86,646) | release run (run 12), `make slvt-share` on the final database | aa9fffe |
-| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | release run (run 12), `make floorplan-final`, `signoff` goals | aa9fffe |
-| Utilization | 53% | 52.4% of 43,768 um2 (cells and macros, fill left out) | release run (run 12), `make floorplan-final` | aa9fffe |
-| Global-route overflow | 0 | 0 | release run (run 12) | aa9fffe |
-| Routing rules | 0 violations | 0 | release run (run 12), `signoff` routing | aa9fffe |
-| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | release run (run 12) | aa9fffe |
-| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | release run (run 12) | aa9fffe |
-| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | release run (run 12), `make scan-sim` on the final netlist | aa9fffe |
-| Four-state reset | no control output unknown | passes | release run (run 12), `make fourstate-sim` on the final netlist | aa9fffe |
-| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | release run (run 12), `make powerdown-sim` on the final netlist | aa9fffe |
-| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | release run (run 12), `make domain-final` | aa9fffe |
-| Floorplan and scan rules on the routed database | all | 11 of 11 | release run (run 12), `make floorplan-final` | aa9fffe |
-| Coverage, lines and branches | 90% | 99.4% and 98.1% | release run (run 12), `signoff` coverage | aa9fffe |
-| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the eight survivors are proved equivalent in formal/, and the sign-off counts a hung mutant run as caught, see doc/verification.rst) | release run (run 12), `signoff` mutants | aa9fffe |
+| Setup, every mode, SS | 0 ps | +49.0 ps in `func` and `msg_off`, +3,497 ps in `scan_shift` | release run (run 19), `signoff` slack | cdd5057 |
+| Hold, every mode and corner | 0 ps | +24.3 ps at SS, +15.1 at TT, +8.9 at FF; at FF the same shift path (`u_frontend.u_correlator.g_lane[0].u_lane.lag[0]` to `job_lag[0][6]`) in every mode | release run (run 19), `signoff` slack | cdd5057 |
+| Hold-repair cells (release 1.2) | at most half of release 1.1's by count, area and summed delay at FF; none within 50 ps of setup at SS | 2,206 cells, 160.8 um2, 35.3 ns (limits 2,959, 215.7 um2, 50.4 ns); none near setup | release run (run 19), `make hold-buffers` | cdd5057 |
+| Port-register skew | 50.9 ps, and 45.8 ps for release 1.2 | 30.4, 29.4 and 31.1 ps at SS, TT and FF | release run (run 19), `signoff` clocks | cdd5057 |
+| Clock slew at the registers | 60 ps at TT | 18.5 ps | release run (run 19), `signoff` clocks | cdd5057 |
+| Clock-tree pins | the SDC's clock-path limit, 83 ps, at SS in every mode | every pin within it at every corner and mode; worst 77.0 ps at SS (`clkbuf_5_11_0_core_clk_regs_split1/A`) | release run (run 19), `make clock-slew` | cdd5057 |
+| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 269.4 ps at SS against 320 ps | release run (run 19), `signoff` electrical | cdd5057 |
+| `core_clk` and `reg_clk` balance | balanced | mean register arrival at SS 356.6 and 345.3 ps, extracted; the balance read a gap of -10.7 ps with the flow's 12.4 ps latency, against -11.2 ps extracted | release run (run 19), `make estimate-correlation` | cdd5057 |
+| Occasion cycles, full workload | at most 491,520 | 340,782 | release run (run 19), `signoff` bench, run `workload` | cdd5057 |
+| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | release run (run 19), `make residual-latency` on the RTL, in `make signoff` | cdd5057 |
+| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.70%, VDD_MSG 2.09%, VSS 2.15% | release run (run 19), `signoff` ir | cdd5057 |
+| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.74%, VDD_MSG 2.70%, VSS 2.80% | release run (run 19), `make grid-model` on the release run's placement | cdd5057 |
+| SLVT share | at most 32% of cells | 5.79% (4,801 of 82,966) | release run (run 19), `make slvt-share` on the final database | cdd5057 |
+| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | release run (run 19), `make floorplan-final`, `signoff` goals | cdd5057 |
+| Utilization | 53% | 51.8% of 43,768 um2 (cells and macros, fill left out) | release run (run 19), `signoff` figures | cdd5057 |
+| Global-route overflow | 0 | 0 | release run (run 19) | cdd5057 |
+| Routing rules | 0 violations | 0 | release run (run 19), `signoff` routing | cdd5057 |
+| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | release run (run 19) | cdd5057 |
+| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | release run (run 19) | cdd5057 |
+| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | release run (run 19), `make scan-sim` on the final netlist | cdd5057 |
+| Four-state reset | no control output unknown | passes | release run (run 19), `make fourstate-sim` on the final netlist | cdd5057 |
+| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | release run (run 19), `make powerdown-sim` on the final netlist | cdd5057 |
+| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | release run (run 19), `make domain-final` | cdd5057 |
+| Floorplan and scan rules on the routed database | all | 11 of 11 | release run (run 19), `make floorplan-final` | cdd5057 |
+| Coverage, lines and branches | 90% | 99.4% and 98.1% | release run (run 19), `signoff` coverage | cdd5057 |
+| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the eight survivors are proved equivalent in formal/, and the sign-off counts a hung mutant run as caught, see doc/verification.rst) | release run (run 19), `signoff` mutants | cdd5057 |
 
 The `signoff` figures come from the `signoff run` inside the `make signoff`
-of release 1.1's release run (run 12, aa9fffe, build/signoff/full). Power at the peak-workload window is
-114.2 mW (fakeram power is an estimate). runs/signoff.csv held these
-figures, written by a `signoff run --record` on run 12's build, until it was
-recorded again on run 17's build (see "Open"). The
-same run counted 5,918 hold buffers, 2 of them on paths within 50 ps of setup
-at SS (`make hold-buffers`).
+of release 1.2's release run (run 19, cdd5057, build/signoff/full), and the
+`signoff run --release` on the same build gave the same figures. Power at
+the peak-workload window is 114.1 mW, 10.09 mW of it in the clock network
+(fakeram power is an estimate). runs/signoff.csv holds these figures,
+written by a `signoff run --record` on run 19's build.
 
 ## Documents
 
@@ -100,7 +92,7 @@ at SS (`make hold-buffers`).
 | doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
 | doc/verification.rst | Model, cases, testbench runs, coverage and mutants |
 | doc/integration.rst | Notes for chip integration: outline, bands, bumps, placement of the four instances, power sequence, clocks, budgets, scan and the hand-off views |
-| doc/release.rst | Release 1.1: commit, views, figures and known issues |
+| doc/release.rst | Release 1.2: commit, views, figures against release 1.1 and known issues |
 | runs/ | Table of runs and records of the runs that decided something |
 
 ## Build and test
@@ -122,7 +114,7 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 | `make flow-report` | Placed timing, congestion, utilization and a picture of the placement |
 | `make layout-picture` | The picture above, drawn from the final database into runs/final_layout.png |
 | `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps. The ECO stage (flow/eco.tcl) swaps flavours for setup and slew, adds hold buffers in every mode and routes only the changed nets, and the router's checker then runs over those nets in rounds that route the nets at each marker again (flow/eco_check.tcl); `MAD_ECO=0` runs the swap-only ECO of release 1.0 |
-| `make signoff` | The flow to GDS on 12 threads (`SIGNOFF_FLOW_THREADS`; results repeat only at a fixed count), then the views with their checks, the project's scripts with their faults and `signoff run` in seven parallel groups, and after `signoff run` the clock-slew and hold-buffer checks with their faults, the estimate correlation and the read-back of the views. Ends with `signoff: N passed, N failed`. About two hours on a 15-core machine |
+| `make signoff` | The flow to GDS on 12 threads (`SIGNOFF_FLOW_THREADS`; results repeat only at a fixed count), then the views with their checks, the project's scripts with their faults and `signoff run` in seven parallel groups, and after `signoff run` the clock-slew and hold-buffer checks with their faults, the estimate correlation and the read-back of the views. Ends with `signoff: N passed, N failed`. 3 hours 9 minutes on a 15-core machine in run 19 |
 | `make clock-slew`, `make clock-slew-fault` | Every pin of the clock network against the SDC's 83 ps clock-path limit on the sign-off extraction, at each corner and mode; fails where a pin is over. The fault weakens one leaf buffer and must fail |
 | `make hold-buffers`, `make hold-buffers-fault` | Every cell that hold repair added, by master with area and delay at FF, and its census by clock pair, kind of path, side of the fence and the slack it would leave; fails above half of release 1.1's count, area or summed delay, or on a cell within 50 ps of setup at SS. The fault swaps a quarter of the cells to delay cells and must fail on summed delay |
 | `make estimate-correlation` | Clock arrivals, wire capacitance and wire delay of the placement and global-route estimates against the extraction, and the clock-wire setting fitted to it, checked on the database after the tree |
@@ -131,51 +123,50 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 ## Open
 
-signoff/pending is empty. Run 17 (ed128a5 with the check of c526e48), the
-last sign-off run, left 3 routing markers at one spot, and a fourth round
-of the check on its result closed them (run 18); the flow now allows six
-rounds. runs/signoff.csv holds run 17's figures, written by `signoff run
---record` on its build (cell area 11,204.6 um2, wire length 472,918 um,
-setup +48.9 ps, hold +8.8 ps, 114.09 mW), since release 1.1's lie more than
-2% from main's layout (11,474.2 um2 and 494,484 um). A release run of this
-flow has not been made yet; if it leaves a marker, the routing check fails
-with no pending row to hold it. These points remain:
+signoff/pending is empty, and release 1.2's release run (run 19) left
+nothing open. These points remain:
 
 * The ECO routes its nets beside the others held as special wiring, and the
   detailed router counts no violation where its checker finds end-of-line
   and corner-spacing markers on M2 to M5. The rounds of flow/eco_check.tcl
-  take them down (52, 14, 7 and 5 on run 14's result, runs/eco_check.rst;
-  50, 19, 13 and 3 in run 17, runs/run_17.rst), and a fourth round on run
-  17's result closed the last spot, after which the sign-off's routing and
-  LVS checks found no marker and no open net there (run 18). The flow now
-  allows six rounds; no full run has used them yet. Three rounds were not
-  enough, and some pairs come back at the same spot after both
-  nets are routed afresh. A double-spacing rule on the rerouted nets left
-  the router with 360 violations and was stopped. Routing the ECO's nets
-  without held wiring, or holding fewer nets near them, has not been tried.
-* With a 5 ps hold margin before routing the ECO adds 783 to 854 hold
-  buffers and routes about 1,850 nets again (runs 14 and 17, commits 6e12d2e
-  and ed128a5). A 15 ps margin at global route met 3,914 endpoints there
-  (run 15, the tree of run 14 with the flow of 6e12d2e), which would take the count past the
-  release 1.2 target, so the margin stays.
+  are a workaround that closes them: in run 19 the router's checker
+  confirmed 50 markers after the ECO, and four routing rounds took them to
+  19, 13, 3 and 0 in 37 minutes, a fifth finding none (runs/run_19.rst).
+  Some pairs come back at a spot that an earlier round cleared, even when
+  both nets are routed afresh, so the number of rounds that a change of the
+  layout needs is not known ahead; the flow allows six. A double-spacing
+  rule on the rerouted nets left the router with 360 violations and was
+  stopped. Routing the ECO's nets without held wiring, or holding fewer
+  nets near them, has not been tried.
+* With a 5 ps hold margin before routing the ECO adds 854 hold buffers and
+  routes 1,905 nets again (run 19). A 15 ps margin at global route met
+  3,914 endpoints there (run 15, the tree of run 14 with the flow of
+  6e12d2e), which would take the count past the release 1.2 target, so the
+  margin stays.
 * The balance adds whole stages of about 24 ps, so the refitted 12.4 ps
   `reg_clk` latency moved the balance one stage rather than closing the gap:
-  on the tree of run 17 (ed128a5) it stopped with `reg_clk` 10.7 ps before `core_clk`
-  on its estimate, where run 14's stopped 1.0 ps after. The flow's gap now
-  agrees with the extraction's (-11.3 ps) within 0.6 ps, but the earlier
-  `reg_clk` took the hold cells on `reg_clk` to `core_clk` paths from 161 to
-  268, and the ECO's extraction read hold 10.2 ps short before the ECO,
-  against 2.3 ps in run 14. A finer last balance stage has not been tried.
-* The tree keeps 989 dummy loads of the tree builder (117 um2 in run 14,
-  `scripts/clock_cells.tcl`); building it without them has not been tried.
+  on the tree of run 19 it stopped with `reg_clk` 10.7 ps before `core_clk`
+  on its estimate, where run 14's (no latency) stopped 1.0 ps after. The
+  flow's gap agrees with the extraction's (-11.2 ps) within 0.5 ps, but the
+  earlier `reg_clk` took the hold cells on `reg_clk` to `core_clk` paths
+  from 161 in run 14 to 268, and the ECO's extraction read hold 10.2 ps
+  short before the ECO, against 2.3 ps in run 14. The flow-only latency
+  therefore stays. A finer last balance stage has not been tried.
+* Hold at SS and TT and the SLVT share stay on the wrong side of release
+  1.1's (Status, above).
+* Not tried: building the tree without the tree builder's 989 dummy loads
+  (117 um2 in run 14, `scripts/clock_cells.tcl`), scan chains ordered by
+  placement so that shift paths need no delay (1,178 of the 2,206
+  hold-repair cells are on shift paths), and signal-net resistance and
+  capacitance in the estimates calibrated from `make estimate-correlation`.
 * The ECO runs after routing, on a fully wired database. `repair_timing`
   there crashes in OpenROAD's global router unless an incremental global
   route is open, and the timer aborts when `scan_shift` is read with another
   mode, so the stage times each mode in a session of its own and bounds the
   ports against both clocks (runs/eco_crash/README.rst). It times SS and FF;
   TT is read at sign-off only.
-* The fence's cells fill 24.8% of its free area against 42.1% outside it
-  (run 12, `make floorplan-final`).
+* The fence's cells fill 24.3% of its free area against 41.0% outside it
+  (run 19, `make floorplan-final`).
   doc/plan.rst gives the reasons for its size; a smaller fence has not been
   tried.
 * The sign-off still counts eight mutants of its draw as survivors, since
