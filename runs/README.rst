@@ -333,3 +333,13 @@ and wrote no record.
      - 0 routing markers after four rounds of the router's check (50 after the ECO); 0 DRC markers; no open net
      - 51.8% of 43,768 um2; 11,205 um2; 2,206 hold-repair cells
      - run_19.rst
+   * - tree without dummy loads (``-dont_use_dummy_load``) on run 19's placement, to global route (run 20)
+     - ae6ed4a (flow of d861a54, tree argument changed)
+     - global route
+     - +40.1 on the estimate, after a second repair
+     - 0
+     - +3.8 ps on the estimate
+     - 0
+     - not routed
+     - clock network 246.2 um2 against 363.6; 544 hold buffers before routing against 557
+     - dummy_loads.rst

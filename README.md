@@ -154,8 +154,13 @@ nothing open. These points remain:
   therefore stays. A finer last balance stage has not been tried.
 * Hold at SS and TT and the SLVT share stay on the wrong side of release
   1.1's (Status, above).
-* Not tried: building the tree without the tree builder's 989 dummy loads
-  (117 um2 in run 14, `scripts/clock_cells.tcl`), scan chains ordered by
+* The tree keeps the tree builder's 989 dummy loads (117.4 um2 in run 19,
+  `scripts/clock_cells.tcl`). Built without them on run 19's placement
+  (run 20, runs/dummy_loads.rst), the clock network fell from 363.6 to
+  246.2 um2 and the hold buffers before routing from 557 to 544, with setup
+  +40.1 ps on the global-route estimate after a second repair; that tree
+  has not been routed or signed off.
+* Not tried: scan chains ordered by
   placement so that shift paths need no delay (1,178 of the 2,206
   hold-repair cells are on shift paths), and signal-net resistance and
   capacitance in the estimates calibrated from `make estimate-correlation`.
