@@ -129,24 +129,26 @@ nothing open. These points remain:
 * The ECO routes its nets beside the others held as special wiring, and the
   detailed router counts no violation where its checker finds end-of-line
   and corner-spacing markers on M2 to M5. The rounds of flow/eco_check.tcl
-  are a workaround that closes them: in run 19 the router's checker
+  are a workaround that closes them: in run 19 (cdd5057) the router's checker
   confirmed 50 markers after the ECO, and four routing rounds took them to
   19, 13, 3 and 0 in 37 minutes, a fifth finding none (runs/run_19.rst).
   Some pairs come back at a spot that an earlier round cleared, even when
   both nets are routed afresh, so the number of rounds that a change of the
   layout needs is not known ahead; the flow allows six. A double-spacing
   rule on the rerouted nets left the router with 360 violations and was
-  stopped. Routing the ECO's nets without held wiring, or holding fewer
+  stopped (run 16, on run 14's database with the check of ec40197 to
+  ed128a5, runs/eco_check.rst). Routing the ECO's nets without held wiring, or holding fewer
   nets near them, has not been tried.
 * With a 5 ps hold margin before routing the ECO adds 854 hold buffers and
-  routes 1,905 nets again (run 19). A 15 ps margin at global route met
+  routes 1,905 nets again (run 19, cdd5057). A 15 ps margin at global route met
   3,914 endpoints there (run 15, the tree of run 14 with the flow of
   6e12d2e), which would take the count past the release 1.2 target, so the
   margin stays.
 * The balance adds whole stages of about 24 ps, so the refitted 12.4 ps
   `reg_clk` latency moved the balance one stage rather than closing the gap:
-  on the tree of run 19 it stopped with `reg_clk` 10.7 ps before `core_clk`
-  on its estimate, where run 14's (no latency) stopped 1.0 ps after. The
+  on the tree of run 19 (cdd5057) it stopped with `reg_clk` 10.7 ps before
+  `core_clk` on its estimate, where run 14's (6e12d2e, no latency) stopped
+  1.0 ps after. The
   flow's gap agrees with the extraction's (-11.2 ps) within 0.5 ps, but the
   earlier `reg_clk` took the hold cells on `reg_clk` to `core_clk` paths
   from 161 in run 14 to 268, and the ECO's extraction read hold 10.2 ps
@@ -155,14 +157,15 @@ nothing open. These points remain:
 * Hold at SS and TT and the SLVT share stay on the wrong side of release
   1.1's (Status, above).
 * The tree keeps the tree builder's 989 dummy loads (117.4 um2 in run 19,
-  `scripts/clock_cells.tcl`). Built without them on run 19's placement
-  (run 20, runs/dummy_loads.rst), the clock network fell from 363.6 to
+  cdd5057, `scripts/clock_cells.tcl`). Built without them on run 19's
+  placement (run 20, the flow of d861a54 with the tree builder's
+  `-dont_use_dummy_load`, runs/dummy_loads.rst), the clock network fell from 363.6 to
   246.2 um2 and the hold buffers before routing from 557 to 544, with setup
   +40.1 ps on the global-route estimate after a second repair; that tree
   has not been routed or signed off.
 * Not tried: scan chains ordered by
   placement so that shift paths need no delay (1,178 of the 2,206
-  hold-repair cells are on shift paths), and signal-net resistance and
+  hold-repair cells are on shift paths in run 19, cdd5057), and signal-net resistance and
   capacitance in the estimates calibrated from `make estimate-correlation`.
 * The ECO runs after routing, on a fully wired database. `repair_timing`
   there crashes in OpenROAD's global router unless an incremental global
@@ -171,7 +174,7 @@ nothing open. These points remain:
   ports against both clocks (runs/eco_crash/README.rst). It times SS and FF;
   TT is read at sign-off only.
 * The fence's cells fill 24.3% of its free area against 41.0% outside it
-  (run 19, `make floorplan-final`).
+  (run 19, cdd5057, `make floorplan-final`).
   doc/plan.rst gives the reasons for its size; a smaller fence has not been
   tried.
 * The sign-off still counts eight mutants of its draw as survivors, since
