@@ -500,9 +500,21 @@ met while the ECO extracted in its own session before routing, which drops
 the patch wires. With the patches kept, the router met 3,172 violations in
 its first iteration and 96 after its third, all metal spacing, and could not
 clear them, and its stubborn-tile iteration grew past 42 GB. The flow
-therefore keeps the held wiring and the rounds until a route of the nets in
-the checker's tiles around the changes, with only the rest held, has been
-tried.
+therefore keeps the held wiring and the rounds.
+
+The marker that runs 21 and 23 left after the ECO's route shows where held
+metal still meets a new route. In run 23 a hold buffer found no clear site
+and was placed on the wires of a 68-pin net, which was then routed again in
+full. At one of its pins, 4 um from the buffer, the new route met a held
+two-pin net on the same cell by the M2 corner-spacing rule. The ECO
+therefore routes plain, with the nets that it changes, every held signal net
+whose M1 or M2 metal comes within 0.2 um of a pin of a changed net, where
+that pin lies within 5 um of a new, resized or moved cell
+(``MAD_ECO_PLAIN_REACH``, ``MAD_ECO_PLAIN_WINDOW``). Held clock nets stay
+held. Above 400 such nets (``MAD_ECO_PLAIN_LIMIT``) every net stays held, to
+keep the route well away from the 3,172 violations of an all-plain route.
+Without the window, every pin of the changed nets gave 539 nets on run 23's
+database and 2,469 with a 1 um reach.
 
 The ECO's search for a clear site for each new cell meets the held metal and
 the cells through a 10 um grid of bins. On run 14's database this gives the
@@ -903,6 +915,37 @@ on the ``reg_clk`` pairs (-2.1 / -0.4 / +11.8 ps with the 12.4 ps latency) and
 Of the 814 endpoints under 10 ps on the ECO's extraction, 37 read 13 ps or
 more on this estimate, against 91 under run 19's flow.
 
+Setup after routing
+^^^^^^^^^^^^^^^^^^^
+
+The same estimate reads setup well on most paths but not on the worst few.
+On run 23 (same placement as run 19, the flow of 8b0370f) global route ended
+at +40.1 ps on its estimate and the ECO's extraction of the routed database
+read +4.9 ps. We timed both sides with scripts/eco_census.tcl, the estimate
+side with ``MAD_CENSUS_CLOCK=placement``, and compared the worst path to each
+``core_clk`` endpoint. Over the 530 endpoints under 100 ps on the
+extraction, the estimate is pessimistic by 4.1 ps at the median. The error
+sits in the 21 endpoints under 50 ps, nearly all of them the correlator
+lanes' ``y_sum`` and ``y_diff`` registers, which the estimate reads 9 ps
+better at the median and up to 38 ps better. The capture clock agrees within
+3 ps on every one of them. The launch side does not. The RE memory read
+registers (``u_re*.rd_data``) and the lane stream registers that start these
+paths are clocked 5 to 15 ps later on the extraction, and their clock-to-output
+into buses of five to eight loads is 2 to 12 ps slower, so the error comes from a
+few branches of the tree and a few bus nets, not from the layer values.
+
+A wider margin at global route would repair every path within it on an
+estimate that is already pessimistic for most of them. The flow instead
+leaves these paths to the ECO, which times the extraction that sign-off
+times. Its setup target (``MAD_ECO_SETUP_TARGET``) is 52 ps: release 1.2's
+signed-off +49.0 ps and 3 ps for the hold buffers that it places after its
+swaps. The ECO's extraction read setup within 0.4 ps of sign-off in runs 19
+and 21. In run 25 (runs/run_25.rst), this ECO on run 23's routed database,
+the swaps took setup from +4.9 ps to +52.1 ps with 34 SLVT twins and no
+sizing (5.64% to 5.68% SLVT). They are judged by the summed shortfall below
+the target rather than by the worst slack alone. With the worst slack alone
+the swaps had stopped after one, and the sizing after them changed 125
+cells to reach the target.
 
 Modes
 -----

@@ -174,13 +174,25 @@ export MAD_ECO_SLEW_MARGIN ?= 10
 export MAD_ECO_MODE ?= func
 # Flavour swaps and sizing go on until setup at the slow corner has this
 # slack (ps), and swaps stop once SLVT makes up this share (%) of the logic
-# cells. The signed-off layout already has 5.4% SLVT before the ECO.
-export MAD_ECO_SETUP_TARGET ?= 25
+# cells. The target is release 1.2's signed-off setup (+49.0 ps) and 3 ps
+# for the hold buffers that go in after the swaps; the ECO's extraction read
+# setup within 0.4 ps of sign-off in runs 19 and 21.
+export MAD_ECO_SETUP_TARGET ?= 52
 export MAD_ECO_SLVT_LIMIT ?= 6
 # Hold slack (ps) that swaps keep and that delay buffers restore, with the
 # cell. Release 1.1 restored 8 ps and read 7.5 ps at sign-off.
 export MAD_ECO_HOLD_MARGIN ?= 10
 export MAD_ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
+# A hold buffer is tried only where setup keeps this much (ps) above the
+# target, and comes out again if setup then reads under the target
+export MAD_ECO_HOLD_CELL_SETUP ?= 25
+# Held signal nets with M1 or M2 metal within this reach (um) of a pin of a
+# net that the ECO routes again, where that pin lies within the window (um)
+# of a changed cell, are routed plain with it, unless there are more of them
+# than the limit
+export MAD_ECO_PLAIN_REACH ?= 0.2
+export MAD_ECO_PLAIN_WINDOW ?= 5
+export MAD_ECO_PLAIN_LIMIT ?= 400
 # The router's checker runs in tiles of this size (um) over the nets that the
 # ECO routed; a marker counts once found again in a box this much (um) larger
 # than itself; the nets at confirmed markers are routed again for at most this

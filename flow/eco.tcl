@@ -113,9 +113,11 @@ mad_eco_slvt_share before
 # the target at the slow corner, ranks the cells of its data path by the
 # delay that they add on those paths, and tries the first few in turn. The
 # clock tree is left alone, since its arrivals set the port budgets. A swap
-# stays when it raises setup TNS or WNS without lowering the other, and when
-# the hold slack through the cell stays above the margin (or above its old
-# value, if that was lower).
+# stays when it raises WNS or the summed shortfall below the target without
+# lowering the other, and when the hold slack through the cell stays above
+# the margin (or above its old value, if that was lower). The shortfall
+# counts from the target rather than from zero, so that a swap on a path
+# other than the worst one is kept while every slack is positive.
 proc mad_eco_twin {inst} {
   set master [$inst getMaster]
   if {![regexp {^(.+_ASAP7_75t_)(L|R)$} [$master getName] -> stem]} {
@@ -131,6 +133,15 @@ proc mad_eco_twin {inst} {
 
 proc mad_eco_pin_arrival {pin} {
   return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+}
+
+proc mad_eco_shortfall {target} {
+  set sum 0.0
+  foreach path_end [find_timing_paths -scenes slow -path_delay max -group_path_count 10000 -endpoint_path_count 1 \
+                      -slack_max $target] {
+    set sum [expr {$sum + [mad_eco_ps [$path_end slack]] - $target}]
+  }
+  return $sum
 }
 
 proc mad_eco_hold_through {inst} {
@@ -210,11 +221,11 @@ for {set round 1} {$round <= 40} {incr round} {
     set old [[$inst getMaster] getName]
     set new [mad_eco_twin $inst]
     set wns [mad_eco_ps [sta::worst_slack_cmd max]]
-    set tns [mad_eco_ps [sta::total_negative_slack_cmd max]]
+    set tns [mad_eco_shortfall $setup_target]
     set hold [mad_eco_hold_through $cell]
     replace_cell $cell $new
     set wns_after [mad_eco_ps [sta::worst_slack_cmd max]]
-    set tns_after [mad_eco_ps [sta::total_negative_slack_cmd max]]
+    set tns_after [mad_eco_shortfall $setup_target]
     set hold_after [mad_eco_hold_through $cell]
     set gain [expr {($tns_after > $tns + 0.05 && $wns_after >= $wns - 0.05)
                     || ($wns_after > $wns + 0.05 && $tns_after >= $tns - 0.05)}]
@@ -222,7 +233,7 @@ for {set round 1} {$round <= 40} {incr round} {
       lappend swapped [list $name $old $new]
       incr slvt_cells
       incr accepted
-      utl::info FLW 953 [format "ECO swap %s %s -> %s: %.1f ps on the paths, setup %.1f -> %.1f ps, TNS %.1f -> %.1f ps." \
+      utl::info FLW 953 [format "ECO swap %s %s -> %s: %.1f ps on the paths, setup %.1f -> %.1f ps, shortfall %.1f -> %.1f ps." \
         $name $old $new $delay $wns $wns_after $tns $tns_after]
     } else {
       replace_cell $cell $old
@@ -443,6 +454,7 @@ utl::info FLW 955 "ECO: $sized cells sized."
 # the setup slack at that pin is too small to take it; one that leaves setup
 # below the target comes out again.
 set hold_cell $::env(MAD_ECO_HOLD_CELL)
+set hold_cell_setup $::env(MAD_ECO_HOLD_CELL_SETUP)
 set hold_buffers {}
 set hold_targets [dict create]
 set hold_refused [dict create]
@@ -457,7 +469,7 @@ for {set round 0} {$round < 3} {incr round} {
     set pin_name [get_full_name $pin]
     if {[$pin is_top_level_port] || [dict exists $hold_refused $pin_name]} continue
     set setup [get_property $pin slack_max]
-    if {$setup eq "INF" || $setup < $setup_target + 50.0} {
+    if {$setup eq "INF" || $setup < $setup_target + $hold_cell_setup} {
       dict set hold_refused $pin_name 1
       utl::warn FLW 956 "ECO: no hold buffer at $pin_name, whose setup slack is $setup ps."
       continue
@@ -913,6 +925,61 @@ dict for {name conflict} $conflicts {
   lappend released $name
 }
 utl::info FLW 988 "ECO: [llength $released] held signal nets at the pins of changed cells routed again: [join $released {, }]."
+
+# PLAIN NEIGHBOURS
+# The router checks its new wires against held metal for less than its
+# checker does. In run 23 the checker confirmed a corner-spacing marker on M2
+# where a 68-pin net, routed again because a hold buffer was placed on its
+# wires, reached a pin 4 um from that buffer beside a held two-pin net on
+# the same cell; the router had counted none. Near each changed cell
+# (within MAD_ECO_PLAIN_WINDOW um), every held signal net with M1 or M2
+# metal within MAD_ECO_PLAIN_REACH um of a pin of a net that is routed again
+# is routed plain with it, so that the router can move both. Held clock nets
+# stay held. Above MAD_ECO_PLAIN_LIMIT such nets every net stays held, since
+# the router met 3,172 violations in its first pass with every net plain.
+set plain_reach [mad_dbu $::env(MAD_ECO_PLAIN_REACH)]
+set plain_window [mad_dbu $::env(MAD_ECO_PLAIN_WINDOW)]
+set windows {}
+foreach inst $changed {
+  lappend windows [mad_eco_reach [mad_rect [$inst getBBox]] $plain_window]
+}
+set boxes {}
+dict for {name _} $::touched_nets {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  foreach iterm [$net getITerms] {
+    set box [mad_rect [$iterm getBBox]]
+    foreach window $windows {
+      if {[mad_overlap $box $window] > 0} {
+        lappend boxes [mad_eco_reach $box $plain_reach]
+        break
+      }
+    }
+  }
+}
+set neighbours [dict create]
+foreach shape [mad_eco_metal $boxes $::touched_nets] {
+  lassign $shape name clock
+  if {!$clock} {
+    dict set neighbours $name 1
+  }
+}
+if {[dict size $neighbours] > $::env(MAD_ECO_PLAIN_LIMIT)} {
+  utl::warn FLW 1112 "ECO: [dict size $neighbours] held signal nets lie near the nets routed again, over $::env(MAD_ECO_PLAIN_LIMIT), so they stay held."
+  set neighbours [dict create]
+}
+dict for {name _} $neighbours {
+  set net [$block findNet $name]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 0} continue
+  odb::dbWire_destroy [$net getWire]
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  $iterm connect $net
+  dict set ::touched_nets $name 1
+  lappend released $name
+}
+utl::info FLW 1111 "ECO: [dict size $neighbours] held signal nets near [llength $boxes] pins of the nets routed again, by [llength $changed] changed cells, are routed plain."
 
 # WIRES
 # Every net on a new, resized or moved cell, and every net that a removed
