@@ -173,12 +173,15 @@ export MAD_ECO_SLEW_MARGIN ?= 10
 # Mode of the SDC that the ECO times (constraints/MODE.sdc)
 export MAD_ECO_MODE ?= func
 # Flavour swaps and sizing go on until setup at the slow corner has this
-# slack (ps), and swaps stop once SLVT makes up this share (%) of the logic
-# cells. The target is release 1.2's signed-off setup (+49.0 ps) and 3 ps
-# for the hold buffers that go in after the swaps; the ECO's extraction read
-# setup within 0.4 ps of sign-off in runs 19 and 21.
+# slack (ps), and the swaps may add this many points to the SLVT share of
+# the logic cells that the routed layout brings. The target is release 1.2's
+# signed-off setup (+49.0 ps) and 3 ps for the hold buffers that go in after
+# the swaps; the ECO's extraction read setup within 0.4 ps of sign-off in
+# runs 19 and 21. Up to release 1.2 the share was capped at 6%, 0.6 points
+# over the layout's own; the first layout of release 1.3's flow brought
+# 6.03%, and run 25's swaps to the target added 0.04 points.
 export MAD_ECO_SETUP_TARGET ?= 52
-export MAD_ECO_SLVT_LIMIT ?= 6
+export MAD_ECO_SLVT_ADD ?= 0.5
 # Hold slack (ps) that swaps keep and that delay buffers restore, with the
 # cell. Release 1.1 restored 8 ps and read 7.5 ps at sign-off.
 export MAD_ECO_HOLD_MARGIN ?= 10

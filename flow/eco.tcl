@@ -157,7 +157,6 @@ proc mad_eco_hold_through {inst} {
 
 set setup_target $::env(MAD_ECO_SETUP_TARGET)
 set hold_margin $::env(MAD_ECO_HOLD_MARGIN)
-set slvt_limit $::env(MAD_ECO_SLVT_LIMIT)
 set tries_per_round 8
 set logic_cells 0
 set slvt_cells 0
@@ -168,6 +167,7 @@ foreach inst [$block getInsts] {
     incr slvt_cells
   }
 }
+set slvt_limit [expr {100.0 * $slvt_cells / $logic_cells + $::env(MAD_ECO_SLVT_ADD)}]
 set swapped {}
 set refused [dict create]
 for {set round 1} {$round <= 40} {incr round} {
@@ -211,7 +211,7 @@ for {set round 1} {$round <= 40} {incr round} {
   set accepted 0
   foreach candidate [lrange [lsort -real -decreasing -index 1 $candidates] 0 [expr {$tries_per_round - 1}]] {
     if {100.0 * $slvt_cells / $logic_cells >= $slvt_limit} {
-      utl::warn FLW 952 "ECO: the SLVT share has reached $slvt_limit%, so the swaps stop."
+      utl::warn FLW 952 [format "ECO: the SLVT share has reached %.2f%%, so the swaps stop." $slvt_limit]
       set round 1000
       break
     }

@@ -88,9 +88,10 @@ unfinished at the end of the session.
 
 The ECO's own changes are now within the job's bars: 15 hold buffers, one
 taken out and 2 swaps against 200 cells, and 33 nets routed again against
-500 (run 19: 854 and 1,905; run 21: 55 and 119). The hold buffers went to
-port and register-copy paths (``u_ingress``, ``u_occasion``, ``u_regs``),
-none on a scan link.
+500 (run 19: 854 and 1,905; run 21: 55 and 119). Eight of the hold
+buffers went to ``u_ingress`` registers fed from the ports and seven to
+scan links (``SI`` pins in ``u_combiner``, ``u_correlator``, ``u_occasion``
+and ``u_regs``), two of them on the same link.
 
 Setup did not come back with the clock cells kept. The extraction read
 +4.9 ps before the ECO's swaps, where global route had ended at +40.1 ps on
