@@ -502,19 +502,18 @@ its first iteration and 96 after its third, all metal spacing, and could not
 clear them, and its stubborn-tile iteration grew past 42 GB. The flow
 therefore keeps the held wiring and the rounds.
 
-The marker that runs 21 and 23 left after the ECO's route shows where held
-metal still meets a new route. In run 23 a hold buffer found no clear site
-and was placed on the wires of a 68-pin net, which was then routed again in
-full. At one of its pins, 4 um from the buffer, the new route met a held
-two-pin net on the same cell by the M2 corner-spacing rule. The ECO
-therefore routes plain, with the nets that it changes, every held signal net
-whose M1 or M2 metal comes within 0.2 um of a pin of a changed net, where
-that pin lies within 5 um of a new, resized or moved cell
-(``MAD_ECO_PLAIN_REACH``, ``MAD_ECO_PLAIN_WINDOW``). Held clock nets stay
-held. Above 400 such nets (``MAD_ECO_PLAIN_LIMIT``) every net stays held, to
-keep the route well away from the 3,172 violations of an all-plain route.
-Without the window, every pin of the changed nets gave 539 nets on run 23's
-database and 2,469 with a 1 um reach.
+The marker that runs 21 and 23 left after the ECO's route lay where a
+68-pin net, routed again in full because a hold buffer had been placed on
+its wires, reached a pin beside a held two-pin net on the same cell. We
+tried routing plain, with the changed nets, every held signal net whose M1
+or M2 metal came within 0.2 um of a changed net's pin within 5 um of a
+changed cell (run 24's second ECO, runs/run_24.rst). That routed 339 held
+nets plain beside the 70 changed ones, and the router again counted no
+violation, but its checker confirmed 34 markers, and five rounds left 6.
+The rerouted neighbours also took up to 4.4 ps of hold from port paths that
+the ECO had not touched (+5.6 ps at FF after the route). More nets routed
+afresh give the checker more to find, so the flow holds every net that it
+does not change.
 
 The ECO's search for a clear site for each new cell meets the held metal and
 the cells through a 10 um grid of bins. On run 14's database this gives the

@@ -189,13 +189,6 @@ export MAD_ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
 # A hold buffer is tried only where setup keeps this much (ps) above the
 # target, and comes out again if setup then reads under the target
 export MAD_ECO_HOLD_CELL_SETUP ?= 25
-# Held signal nets with M1 or M2 metal within this reach (um) of a pin of a
-# net that the ECO routes again, where that pin lies within the window (um)
-# of a changed cell, are routed plain with it, unless there are more of them
-# than the limit
-export MAD_ECO_PLAIN_REACH ?= 0.2
-export MAD_ECO_PLAIN_WINDOW ?= 5
-export MAD_ECO_PLAIN_LIMIT ?= 400
 # The router's checker runs in tiles of this size (um) over the nets that the
 # ECO routed; a marker counts once found again in a box this much (um) larger
 # than itself; the nets at confirmed markers are routed again for at most this

@@ -926,61 +926,6 @@ dict for {name conflict} $conflicts {
 }
 utl::info FLW 988 "ECO: [llength $released] held signal nets at the pins of changed cells routed again: [join $released {, }]."
 
-# PLAIN NEIGHBOURS
-# The router checks its new wires against held metal for less than its
-# checker does. In run 23 the checker confirmed a corner-spacing marker on M2
-# where a 68-pin net, routed again because a hold buffer was placed on its
-# wires, reached a pin 4 um from that buffer beside a held two-pin net on
-# the same cell; the router had counted none. Near each changed cell
-# (within MAD_ECO_PLAIN_WINDOW um), every held signal net with M1 or M2
-# metal within MAD_ECO_PLAIN_REACH um of a pin of a net that is routed again
-# is routed plain with it, so that the router can move both. Held clock nets
-# stay held. Above MAD_ECO_PLAIN_LIMIT such nets every net stays held, since
-# the router met 3,172 violations in its first pass with every net plain.
-set plain_reach [mad_dbu $::env(MAD_ECO_PLAIN_REACH)]
-set plain_window [mad_dbu $::env(MAD_ECO_PLAIN_WINDOW)]
-set windows {}
-foreach inst $changed {
-  lappend windows [mad_eco_reach [mad_rect [$inst getBBox]] $plain_window]
-}
-set boxes {}
-dict for {name _} $::touched_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  foreach iterm [$net getITerms] {
-    set box [mad_rect [$iterm getBBox]]
-    foreach window $windows {
-      if {[mad_overlap $box $window] > 0} {
-        lappend boxes [mad_eco_reach $box $plain_reach]
-        break
-      }
-    }
-  }
-}
-set neighbours [dict create]
-foreach shape [mad_eco_metal $boxes $::touched_nets] {
-  lassign $shape name clock
-  if {!$clock} {
-    dict set neighbours $name 1
-  }
-}
-if {[dict size $neighbours] > $::env(MAD_ECO_PLAIN_LIMIT)} {
-  utl::warn FLW 1112 "ECO: [dict size $neighbours] held signal nets lie near the nets routed again, over $::env(MAD_ECO_PLAIN_LIMIT), so they stay held."
-  set neighbours [dict create]
-}
-dict for {name _} $neighbours {
-  set net [$block findNet $name]
-  set iterms [$net getITerms]
-  if {[llength $iterms] == 0} continue
-  odb::dbWire_destroy [$net getWire]
-  set iterm [lindex $iterms 0]
-  $iterm disconnect
-  $iterm connect $net
-  dict set ::touched_nets $name 1
-  lappend released $name
-}
-utl::info FLW 1111 "ECO: [dict size $neighbours] held signal nets near [llength $boxes] pins of the nets routed again, by [llength $changed] changed cells, are routed plain."
-
 # WIRES
 # Every net on a new, resized or moved cell, and every net that a removed
 # buffer left, loses its wires and is routed again; all other wires stay.
