@@ -510,8 +510,9 @@ or M2 metal came within 0.2 um of a changed net's pin within 5 um of a
 changed cell (run 24's second ECO, runs/run_24.rst). That routed 339 held
 nets plain beside the 70 changed ones, and the router again counted no
 violation, but its checker confirmed 34 markers, and five rounds left 6.
-The rerouted neighbours also took up to 4.4 ps of hold from port paths that
-the ECO had not touched (+5.6 ps at FF after the route). More nets routed
+Hold suffered too. The net into ``u_ingress.beat_data[79]``, one of the
+neighbours, left that port path at +5.6 ps at FF after the route, where the
+ECO had read it at 10 ps or more and given it no buffer. More nets routed
 afresh give the checker more to find, so the flow holds every net that it
 does not change.
 

@@ -373,3 +373,13 @@ and wrote no record.
      - 0 after the detailed route and after the ECO's route; the check confirmed 1 marker
      - 1,145 hold-repair cells before routing; ECO 15 hold buffers, 1 taken out, 2 swaps, 33 nets rerouted
      - run_23.rst
+   * - ECO of 3379b8b on run 23's routed database, after a census of run 23's setup on the estimate and the extraction (run 25)
+     - ae6ed4a (run 23's database)
+     - the ECO's detailed route, killed by the out-of-memory handler in its first iteration beside run 24's detailed route
+     - +4.9 on the ECO's extraction before its swaps, +52.1 after 34 swaps; the census read +40.1 on the global-route estimate
+     - 0 on the ECO's extraction
+     - +7.5 ps before the ECO's hold buffers; not timed after
+     - not routed
+     - not routed
+     - ECO 34 swaps, 15 hold buffers, 1 taken out; 411 nets to route, 378 of them held nets routed plain
+     - run_25.rst
