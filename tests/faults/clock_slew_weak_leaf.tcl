@@ -58,6 +58,8 @@ set weak [[ord::get_db] findMaster HB1xp67_ASAP7_75t_$flavour]
 if {$weak eq "NULL"} {
   error "clock_slew_weak_leaf: no HB1xp67 for $old"
 }
+# The flow leaves the clock network dont_touch, which refuses the swap
+$inst setDoNotTouch 0
 if {![$inst swapMaster $weak]} {
   error "clock_slew_weak_leaf: $name did not take [$weak getName]"
 }
