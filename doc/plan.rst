@@ -571,6 +571,16 @@ repair after the tree, with SLVT freed, had swapped the VDD_MSG root gate,
 stages were set. Every cell of the clock network is therefore dont_touch
 from the repair after the tree on.
 
+Run 24 (runs/run_24.rst), the first full run of this flow, placed
+differently and built a tree that spread 87 ps on the estimate before the
+stages. They took the early side up, and sign-off read 61.2 ps at SS, 39.0
+ps between the 1st and 99th percentiles. Two lone registers 15 ps ahead of
+the rest and one late leaf of ``u_ingress`` port registers set the spread.
+The stages can move neither, since they only delay branches of 50 registers
+or more, and nothing in the flow speeds up a late branch. The late leaf
+also shortens hold on the ingress port paths, the worst hold paths of that
+run.
+
 Clock-wire estimate
 ~~~~~~~~~~~~~~~~~~~
 

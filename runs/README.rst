@@ -373,6 +373,16 @@ and wrote no record.
      - 0 after the detailed route and after the ECO's route; the check confirmed 1 marker
      - 1,145 hold-repair cells before routing; ECO 15 hold buffers, 1 taken out, 2 swaps, 33 nets rerouted
      - run_23.rst
+   * - release 1.3's release run: ``make signoff`` from a clean checkout of da3e20b, taken up again at the ECO on 0b2cf62 and a9316b3, then ``signoff run --release`` and ``--record`` (run 24)
+     - ae6ed4a
+     - GDS and every group of ``make signoff``; ``signoff run --release`` SIGNOFF PASS, 29 passed; ``hold-buffers`` failed on the shift-path bar
+     - +52.3 at sign-off (+35.8 on the global-route estimate, +4.5 on the ECO's extraction before its swaps)
+     - 0 at sign-off
+     - +8.2 ps at FF, +12.4 ps at SS
+     - 0
+     - 0 after the detailed route; the ECO's route 0 and its check 0 markers; 0 routing markers at sign-off
+     - 51.6% of 43,768 um2; 11,134 um2; ECO 37 swaps and 33 hold buffers, 70 nets rerouted
+     - run_24.rst
    * - ECO of 3379b8b on run 23's routed database, after a census of run 23's setup on the estimate and the extraction (run 25)
      - ae6ed4a (run 23's database)
      - the ECO's detailed route, killed by the out-of-memory handler in its first iteration beside run 24's detailed route

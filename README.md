@@ -41,32 +41,29 @@ repaired to 5 ps before routing and to 10 ps by the ECO, where release 1.1
 repaired to 15 ps on pessimistic estimates, and the repairs before routing
 use slightly more SLVT.
 
-Main carries the flow of the release 1.3 work, which is not signed off.
-It moves hold repair ahead of routing: delay stages on the early branches of
-the `core_clk` tree, a fine last stage for the `reg_clk` balance and no
+Main carries the flow of the release 1.3 work, which signs off but does
+not yet keep every margin of release 1.2, so it is not released. It moves
+hold repair ahead of routing: delay stages on the early branches of the
+`core_clk` tree, a fine last stage for the `reg_clk` balance and no
 flow-only latency, scan chains stitched again on the built tree, the clock
 network timed on the fitted placement estimate at global route, every port
 held against the other clock's mean, layer resistance and capacitance fitted
-to the extraction, and a 13 ps hold margin at global route
-(doc/plan.rst, "Clock skew", "Clock-wire estimate", "Signal-wire estimate").
-Its first trial, run 21 (runs/run_21.rst), ran the flow of e3d9670 from
-the tree on, on run 19's placement (its tree stage still without the fitted
-layer values and the port holds), and every group of `make signoff` but the
-flow. Its ECO added 52 hold buffers and 3 swaps and routed 119 nets again
-(run 19: 854, 28 taken out, and 1,905), and the router's check confirmed one
-marker, cleared in one round (run 19: 50 in four). `signoff run` passed
-every check but `record`: setup was +27.0 ps at SS against release 1.2's
-+49.0 ps, since the repair after the tree had swapped four clock cells to
-SLVT and moved VDD_MSG's registers 25 ps and `core_clk`'s tree ahead of
-`reg_clk`'s. The powerdown control run failed too, and the hold census met
-its count, area and delay bars (1,243 cells against 2,206) but not those on
-shift paths (508 against 300) and near setup (2). The
-fixes that followed (clock cells dont_touch, chain ends kept, the
-re-stitch's headroom) ran in run 23 (runs/run_23.rst) on the same placement
-as far as the ECO: 15 hold buffers and 33 rerouted nets there, but setup
-still +27.4 ps after it. signoff/pending lists run 21's three misses. Release
-1.2 therefore stays current and buildable from cdd5057: check it out, link
-`build/` to an empty folder and run `make signoff`.
+to the extraction, and a 13 ps hold margin at global route (doc/plan.rst,
+"Clock skew", "Clock-wire estimate", "Signal-wire estimate"). The ECO swaps
+cells to SLVT until setup has 52 ps on its own extraction (doc/plan.rst,
+"Setup after routing"). Run 24 (runs/run_24.rst) is its first run from
+synthesis, a `make signoff` from a clean checkout taken up again twice at
+the ECO, whose last ECO ran on a9316b3; `signoff run --release` on that build
+(pending file of c3b488b) ended "SIGNOFF PASS nuthatch_mad: 29 passed". Against release 1.2 it
+has setup +52.3 ps at SS, 1,266 hold-repair cells (2,206), an ECO of 70
+cells and 70 nets with no marker after its one route (854 buffers, 1,905
+nets and 50 markers in four rounds), 11,134 um2 and 113.9 mW. It misses
+four of the job's targets: hold at FF is +8.2 ps against +8.9, the
+`core_clk` registers spread 61.2 ps at SS against 35, 452 hold-repair
+cells sit on scan shift paths against 300, and the SLVT share rose from
+5.79% to 6.07%. Release 1.2 therefore stays current and buildable from
+cdd5057: check it out, link `build/` to an empty folder and run
+`make signoff`.
 
 Release 1.1 (commit aa9fffe, run 12, runs/release_1_1.rst) stays
 buildable from its commit: check out aa9fffe, link `build/` to an empty
@@ -150,55 +147,43 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 ## Open
 
-Release 1.2's release run (run 19) left nothing open. signoff/pending lists
-the three misses of main's flow in its trial run 21 (e3d9670): setup
-against release 1.2's record, the powerdown control run and the hold census.
-These points remain:
+Release 1.2's release run (run 19) left nothing open. signoff/pending
+lists the one miss of main's flow in run 24 (a9316b3), the hold census's
+shift-path bar. These points remain:
 
-* Setup in run 21 (e3d9670) was +27.0 ps at SS against release 1.2's +49.0 ps. The
-  worst path runs from the RE memory read registers, in the latest branch
-  of the register tree, into a correlator lane whose clock the repair after
-  the tree moved earlier by swapping clock cells to SLVT, and the global-route
-  estimate read it at +39.8 ps (runs/run_21.rst). Run 23 (8b0370f, the same
-  placement, runs/run_23.rst) kept the clock cells LVT with the clock
-  network dont_touch, and still read setup at +4.9 ps on the ECO's
-  extraction before its swaps and +27.4 ps after them, against +40.1 ps at
-  global route. The global-route estimate with the clock network on the
-  placement estimate reads the worst setup paths about 35 ps too well; that
-  error has not been measured path by path.
-* The ECO of run 23 added 15 hold buffers, took one out, swapped 2 cells and
-  routed 33 nets again (bars 200 and 500; run 19, cdd5057: 854 and 1,905), and the
-  router's check confirmed one corner-spacing marker on M2 after it, as in
-  run 21. Run 23 was stopped in the check's first round and not taken to
-  sign-off.
-* `core_clk` registers: 46.1 ps apart at SS in run 21 (e3d9670), against the 35 ps
-  target (doc/plan.rst, "Clock skew") and 52.5 ps in run 19 (cdd5057). The always-on
-  ones lay within 32.8 ps; the VDD_MSG ones came 25 ps ahead after their
-  root gate was swapped to SLVT. `reg_clk` came 32.9 ps after `core_clk`'s
-  mean, where the balance had left it 5.1 ps after on its estimate.
-* The ECO still routes its nets beside the others held as special wiring.
-  In run 21 (e3d9670) the router counted no violation after its route and its checker
-  confirmed one marker, which one round of flow/eco_check.tcl cleared; the
-  target is none. A route with every kept net plain (run 22, on run 19's
-  database with cut-down ECO sessions, runs/eco_plain_route.rst) stalled at 96 metal-spacing violations and grew
-  past 42 GB, so it stays out of the flow. Routing plain only the nets in the
-  checker's tiles around the changes has not been tried.
-* The powerdown control run of run 21 (e3d9670) read `scan_out` unknown, from a
-  VDD_MSG chain that the re-stitch ended on another flop. The re-stitch now
-  keeps each chain's last flop; not yet run.
-* Hold-repair cells in run 21 (e3d9670): 1,243 (90.6 um2, 19.3 ns summed at FF),
-  against 2,206 in run 19 (cdd5057) and the bar of 1,500, but 508 on scan shift paths
-  against the bar of 300, and 2 within 50 ps of setup at SS
-  (`make hold-buffers` with the census script of b166cbd, run on run 21's
-  build; signoff/pending). The shift-path cells sit on links that the
-  re-stitch let ask up to 7 ps more hold than a link inside one leaf, a
-  figure set against the 5 ps margin after the tree rather than the 13 ps
-  at global route; the headroom now follows that margin (5 ps), which has
-  not been run through routing (8b0370f's flow reached the ECO in run 23
-  but not the census).
-* Run 21 reused run 19's synthesis, floorplan and placement. The fitted
-  layer values change the placement stage's estimates, and no run of the
-  whole flow of main has been made.
+* Hold at FF in run 24 (a9316b3) is +8.2 ps in `func` and `msg_off` and
+  +8.5 ps in `scan_shift`, on `s_axis_tdata[62]` into
+  `u_ingress.beat_data[62]`, against release 1.2's +8.9 ps. The ECO read the
+  path at 10 ps or more, gave it no buffer and read +8.4 ps after routing
+  the nets of its buffers. It times hold after its route but does not
+  repair again there. The register is among the latest on the tree.
+* `core_clk` registers: 61.2 ps apart at SS in run 24 (a9316b3), 39.0 ps
+  between the 1st and 99th percentiles, against the 35 ps target
+  (doc/plan.rst, "Clock skew"); 46.1 ps in run 21 (e3d9670) and 52.5 ps in
+  run 19 (cdd5057). Two lone early registers and the late leaf of the
+  ingress port registers set it; the delay stages only delay early branches
+  of 50 registers or more. `reg_clk` lies 11.5 ps after `core_clk`'s mean,
+  where the balance read -0.1 ps on its estimate.
+* Hold-repair cells in run 24 (a9316b3): 1,266 (92.3 um2, 19.4 ns summed at
+  FF; bars 1,500, 109.35 um2 and 24.0 ns), none within 50 ps of setup, but
+  452 on scan shift paths against 300 (508 in run 21, e3d9670, with the
+  re-stitch's headroom at 7 ps rather than 5). `make hold-buffers` fails on
+  that bar (signoff/pending).
+* The SLVT share is 6.07% in run 24 (a9316b3) against 5.79% in release 1.2;
+  the routed layout brought 6.03% into the ECO, and which repair before
+  routing added the rise was not traced.
+* The global-route estimate reads the worst setup paths up to 38 ps too
+  well, from the launch clock of the RE read and lane stream registers and
+  their bus loads, while it is pessimistic at the median (run 25, on run
+  23's database, runs/run_25.rst). The ECO takes those paths to 52 ps on
+  its extraction with SLVT swaps (37 in run 24).
+* The ECO routes only the nets that it changes, beside the others held as
+  special wiring, and its checker confirmed no marker in run 24. Routing
+  plain the held nets near the changes (run 24's second ECO, 0b2cf62) gave
+  34 confirmed markers and cost hold, and a route with every kept net plain
+  (run 22) stalled at 96 violations, so neither is in the flow. A layout
+  whose ECO needs buffers on held metal may still meet markers, which the
+  check rounds route again.
 * Hold at SS and TT and the SLVT share stay on the wrong side of release
   1.1's (Status, above).
 * The tree keeps the tree builder's 989 dummy loads (117.4 um2 in run 19,
