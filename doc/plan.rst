@@ -956,6 +956,11 @@ sizing (5.64% to 5.68% SLVT). They are judged by the summed shortfall below
 the target rather than by the worst slack alone. With the worst slack alone
 the swaps had stopped after one, and the sizing after them changed 125
 cells to reach the target.
+In run 24, the first full run of this flow, the ECO's extraction read
++4.5 ps before the swaps, 37 swaps took it to +52.3 ps, and sign-off read
++52.3 ps. That layout brought 6.03% SLVT into the ECO, over the fixed 6%
+cap of release 1.2, so the swaps may now add 0.5 points to the layout's own
+share (``MAD_ECO_SLVT_ADD``) rather than stop at a fixed figure.
 
 Modes
 -----

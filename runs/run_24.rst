@@ -10,11 +10,12 @@ run of the release 1.3 flow from synthesis: runs 21 and 23 had reused run
 The run was stopped twice in its ECO and taken up again from that stage.
 The checkout moved forward each time, and ``make signoff`` ran again in the
 same build folder, so every stage up to the routed database was built once
-and only the ECO and what follows it ran again. The later commits change
-only the ECO's script, the ECO section of flow/config.mk and documents, so
-the stages before the ECO have the same inputs at every commit that the run
-saw (their content stamps did not change, and make reported only
-``stamp: eco.sha changed``):
+and only the ECO and what follows it ran again. Up to a9316b3 the later
+commits change only the ECO's script, the ECO section of flow/config.mk and
+documents, so the stages before the ECO have the same inputs at every
+commit that the run saw (their content stamps did not change, and make
+reported only ``stamp: eco.sha changed``). c3b488b, taken before
+``--release``, changes signoff/pending and a fault script:
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +35,10 @@ saw (their content stamps did not change, and make reported only
    * - a9316b3
      - third ECO, its check, the final stage and every group of ``make
        signoff``
+     -
+   * - c3b488b
+     - ``signoff run --release`` and ``--record``, and ``clock-slew-fault``
+       again
      -
 
 Tree and global route
@@ -55,8 +60,8 @@ stages took the early side up, but the late side stayed where the builder
 left it: after the tree the placement estimate reads the ``core_clk``
 registers from 341.8 to 400.5 ps (p1 363.7 ps, p99 396.4 ps). The two
 earliest are single registers (``u_correlator.re_rd_addr[7]`` and
-``u_occasion.cand_row[26][37]``), and the latest 114 hang below one branch,
-``clkbuf_6_21__f_core_clk_regs`` (mean 398 ps). The delay stages only delay
+``u_occasion.cand_row[26][37]``), and the latest hang below one branch,
+``clkbuf_6_21__f_core_clk_regs`` (114 registers, mean 398 ps). The delay stages only delay
 early branches, so a late branch sets the spread.
 
 Global route ended with no overflow (16.5% usage) and, on its estimate,
@@ -161,6 +166,12 @@ Every comparison with release 1.2's record passed within its tolerance:
 setup read +52.3 against +49.0 ps, and hold +8.2 against +8.9 ps, within
 the record's 20.3 ps. The row was removed (c3b488b), and ``signoff run
 --release`` on the same build then ended "SIGNOFF PASS nuthatch_mad: 29 passed".
+
+``signoff run --record`` on the build then ended "SIGNOFF PASS
+nuthatch_mad: 28 passed" and wrote, against release 1.2's record: cell
+area 11,133.9 um2 (11,204.6), hold 0.008236 ns (0.008858), power 113.937 mW
+(114.092), setup 0.052338 ns (0.049016) and wire length 478,326 um
+(472,920), every other figure unchanged.
 
 The second failure was ``clock-slew-fault``. Its weakened leaf buffer is
 dont_touch, like the rest of the clock network since b166cbd, and the swap
@@ -343,6 +354,9 @@ Missed and not checked
 * ``make signoff``'s own ``signoff run`` failed on the stale pending row,
   and ``clock-slew-fault`` passed only when run again on this build with
   c3b488b's script.
+* The skew's percentiles and the registers at its ends come from a working
+  copy of ``scripts/insertion_delay.tcl`` that also prints them. The
+  committed script prints the mean, minimum and maximum.
 * ``signoff run --record`` wrote run 24's figures into the build folder
   only. runs/signoff.csv keeps release 1.2's, since release 1.3 did not go
   out.
