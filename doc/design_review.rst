@@ -277,9 +277,12 @@ cover each row; a row whose run has not been made says so.
        other nets' wires, is checked first and fixed at its cause. Failing
        that, at least the nets in the checker's tiles around the changes
        route plain. The target is one detailed route after which the router's
-       checker confirms no marker.
-     - release run: ECO log, router-check log with no further round, sign-off
-       ``routing`` (not yet run)
+       checker confirms no marker. Routing the held nets near the changes
+       plain gave 34 confirmed markers (run 24's second ECO), so the ECO
+       routes only the nets that it changes.
+     - run 24: the ECO routed 70 nets with every other net held, the router's
+       check confirmed no marker and ran no further round, and the sign-off's
+       ``routing`` passed
    * - R7
      - Changes were to be judged at global route with
        ``make estimate-correlation``, which reads the previous layout's
@@ -301,8 +304,8 @@ cover each row; a row whose run has not been made says so.
      - The margin before routing is the ECO's 10 ps plus the 95th percentile
        of the FF hold error left after the fit, and the endpoint count at
        that margin is recorded.
-     - global-route endpoint count; ECO cell count in the release run (not
-       yet run)
+     - global-route endpoint count (run 23: 667 under 13 ps); run 24: the
+       ECO added 33 hold buffers and swapped 37 cells, 70 in all
    * - R9
      - A finer last balance stage was offered to remove the 12.4 ps
        flow-only ``reg_clk`` latency. Without the latency, run 14's balance
@@ -314,8 +317,10 @@ cover each row; a row whose run has not been made says so.
        tree's extraction, the balance gets a finer last stage with a
        tolerance under 10 ps, and the latency is judged by the rule on the
        estimate's error (doc/plan.rst, Clock-wire estimate).
-     - ``make estimate-correlation`` on run 19 (8.9 ps to match) and on the
-       next routed run; hold at ``scan_in[11]`` in ``scan_shift`` at FF
+     - ``make estimate-correlation`` on run 19 (8.9 ps to match) and on run
+       24 (8.9 ps to match, the fitted wires reading ``reg_clk`` 2.5 ps after
+       ``core_clk`` against 11.4 ps extracted); hold at ``scan_in[11]`` in
+       ``scan_shift`` at FF
    * - R10
      - A census of the ECO's repairs on the final database would read both
        sides after the repair, and timing the global-route side under the

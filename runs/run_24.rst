@@ -285,7 +285,10 @@ latest, at 405.3 ps, are ``u_ingress`` port registers (``beat_data`` and
 tree only delay early branches of 50 registers or more, so they can move
 neither a lone register nor a late branch. ``reg_clk`` lies 11.5 ps after
 ``core_clk``'s mean on the extraction, where the balance had read -0.1 ps
-on its estimate.
+on its estimate. ``make estimate-correlation`` on this tree reads the gap
+8.9 ps short with the fitted clock wires (2.5 ps on the estimate against
+11.4 ps extracted), inside the 10 ps within which the flow carries no
+``reg_clk`` latency of its own.
 
 Hold-repair census
 ------------------
