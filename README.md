@@ -55,7 +55,8 @@ cells to SLVT until setup has 52 ps on its own extraction (doc/plan.rst,
 synthesis, a `make signoff` from a clean checkout taken up again twice at
 the ECO, whose last ECO ran on a9316b3; `signoff run --release` on that build
 (pending file of c3b488b) ended "SIGNOFF PASS nuthatch_mad: 29 passed". Against release 1.2 it
-has setup +52.3 ps at SS, 1,266 hold-repair cells (2,206), an ECO of 70
+has setup +52.3 ps at SS (run 24, a9316b3; release 1.2's figures in
+parentheses from run 19, cdd5057), 1,266 hold-repair cells (2,206), an ECO of 70
 cells and 70 nets with no marker after its one route (854 buffers, 1,905
 nets and 50 markers in four rounds), 11,134 um2 and 113.9 mW. It misses
 four of the job's targets: hold at FF is +8.2 ps against +8.9, the
@@ -174,14 +175,17 @@ shift-path bar. These points remain:
   routing added the rise was not traced.
 * The global-route estimate reads the worst setup paths up to 38 ps too
   well, from the launch clock of the RE read and lane stream registers and
-  their bus loads, while it is pessimistic at the median (run 25, on run
-  23's database, runs/run_25.rst). The ECO takes those paths to 52 ps on
-  its extraction with SLVT swaps (37 in run 24).
+  their bus loads, while it is pessimistic at the median (run 25: scripts/eco_census.tcl on
+  run 23's database, which the flow of 8b0370f built, runs/run_25.rst). The
+  ECO takes those paths to 52 ps on its extraction with SLVT swaps (34 on
+  that database with the ECO of 3379b8b in run 25, 37 in run 24, a9316b3).
 * The ECO routes only the nets that it changes, beside the others held as
-  special wiring, and its checker confirmed no marker in run 24. Routing
-  plain the held nets near the changes (run 24's second ECO, 0b2cf62) gave
-  34 confirmed markers and cost hold, and a route with every kept net plain
-  (run 22) stalled at 96 violations, so neither is in the flow. A layout
+  special wiring, and its checker confirmed no marker in run 24 (a9316b3).
+  Routing plain the held nets near the changes (run 24's second ECO,
+  0b2cf62) gave 34 confirmed markers and cost hold, and a route with every
+  kept net plain (run 22, cut-down ECO sessions on run 19's database of
+  cdd5057, runs/eco_plain_route.rst) stalled at 96 violations, so neither
+  is in the flow. A layout
   whose ECO needs buffers on held metal may still meet markers, which the
   check rounds route again.
 * Hold at SS and TT and the SLVT share stay on the wrong side of release
