@@ -962,6 +962,21 @@ In run 24, the first full run of this flow, the ECO's extraction read
 cap of release 1.2, so the swaps may now add 0.5 points to the layout's own
 share (``MAD_ECO_SLVT_ADD``) rather than stop at a fixed figure.
 
+Hold after the ECO's route
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO places its delay buffers on its extraction of the routed database,
+then routes them and extracts again. In run 24 it buffered every endpoint
+under its 10 ps margin (33 buffers, 24 of them on ``u_ingress.beat_data``
+inputs beside one late leaf of the ``core_clk`` tree). The worst endpoint
+after the route, ``u_ingress.beat_data[62]``, had read 10 ps or more before
+and so got no buffer. It read 8.4 ps at FF on the ECO's second extraction
+and 8.2 ps at sign-off, against release 1.2's 8.9 ps. The buffers therefore
+go in below the margin plus an allowance for the ECO's own route of 2 ps
+(``MAD_ECO_HOLD_ROUTE``): the 1.6 ps or more that this endpoint lost, and
+the 0.2 ps between the ECO's timing and sign-off. Swaps still keep the
+10 ps margin, and the margin before routing (13 ps) still counts from it.
+
 Modes
 -----
 

@@ -186,6 +186,12 @@ export MAD_ECO_SLVT_ADD ?= 0.5
 # cell. Release 1.1 restored 8 ps and read 7.5 ps at sign-off.
 export MAD_ECO_HOLD_MARGIN ?= 10
 export MAD_ECO_HOLD_CELL ?= BUFx2_ASAP7_75t_R
+# Delay buffers go in where hold reads under the margin plus this allowance
+# (ps) for the ECO's own route: in run 24 an endpoint that read 10 ps or more
+# before the ECO, and so got no buffer, read 8.4 ps at the fast corner after
+# the route (u_ingress.beat_data[62], beside 24 new buffers), and 8.2 ps at
+# sign-off
+export MAD_ECO_HOLD_ROUTE ?= 2
 # A hold buffer is tried only where setup keeps this much (ps) above the
 # target, and comes out again if setup then reads under the target
 export MAD_ECO_HOLD_CELL_SETUP ?= 25

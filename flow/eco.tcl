@@ -450,17 +450,19 @@ if {[mad_eco_ps [sta::worst_slack_cmd max]] < $setup_target} {
 utl::info FLW 955 "ECO: $sized cells sized."
 
 # HOLD BUFFERS
-# A delay buffer goes in front of each endpoint below the hold margin, unless
-# the setup slack at that pin is too small to take it; one that leaves setup
-# below the target comes out again.
+# A delay buffer goes in front of each endpoint below the hold margin and the
+# allowance for the route that follows (MAD_ECO_HOLD_ROUTE), unless the setup
+# slack at that pin is too small to take it; one that leaves setup below the
+# target comes out again.
 set hold_cell $::env(MAD_ECO_HOLD_CELL)
+set hold_threshold [expr {$hold_margin + $::env(MAD_ECO_HOLD_ROUTE)}]
 set hold_cell_setup $::env(MAD_ECO_HOLD_CELL_SETUP)
 set hold_buffers {}
 set hold_targets [dict create]
 set hold_refused [dict create]
 for {set round 0} {$round < 3} {incr round} {
   set endpoints {}
-  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin] {
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_threshold] {
     lappend endpoints [list [$path_end pin] [mad_eco_ps [$path_end slack]]]
   }
   set inserted 0
