@@ -581,6 +581,22 @@ or more, and nothing in the flow speeds up a late branch. The late leaf
 also shortens hold on the ingress port paths, the worst hold paths of that
 run.
 
+The two lone registers hang on tree nets one stage above the leaves,
+beside the leaf buffers that those nets feed: ``u_occasion.cand_row[26][37]``
+on the net of ``clkbuf_6_45__f`` and ``u_frontend.u_correlator.re_rd_addr[7]``
+on the far half of a net that the slew stage had split. They skip a leaf
+buffer, so they are clocked a stage early. flow/cts.tcl (REGISTERS ON
+BRANCH NETS) therefore moves every register on a net that also feeds tree
+buffers onto the nearest leaf net that the same net feeds, before the
+stages. This takes no cell. On run 24's tree, on the placement estimate with
+the fitted clock wires, it moved exactly these two registers, each onto a
+leaf buffer 0.8 um away. Their arrival rose from 341.8 and 348.8 ps to the
+arrivals of their leaves. The earliest register then read 361.7 ps and the
+spread went from 58.7 to 38.8 ps. The late end, 400.5 ps on the branch of
+``clkbuf_5_10_0``, stays. On that estimate, a larger driver on its
+``clkbuf_6_21__f`` net took 3.4 ps off it, and a larger ``clkbuf_5_10_0``
+took nothing more, so that branch is left as it is.
+
 Clock-wire estimate
 ~~~~~~~~~~~~~~~~~~~
 

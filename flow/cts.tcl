@@ -300,6 +300,85 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -resistance $::env(MAD_CLOCK_WIRE_RESISTANCE) -capacitance $::env(MAD_CLOCK_WIRE_CAPACITANCE)
 estimate_parasitics -placement
 
+# REGISTERS ON BRANCH NETS
+# The builder can leave a register on a tree net that also feeds tree
+# buffers, a stage above the leaves. In run 24 the two earliest core_clk
+# registers at sign-off hung on such nets, 25 to 30 ps ahead of the registers
+# of the leaves beside them: u_occasion.cand_row[26][37] on the net of
+# clkbuf_6_45__f, and u_frontend.u_correlator.re_rd_addr[7] on the far half of
+# a net that the slew stage above had split. Each such register moves onto
+# the nearest leaf net that its own net feeds, which takes no cell.
+
+# A tree buffer's output net that feeds registers and no further tree buffer
+proc mad_is_leaf_net {net} {
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[mad_is_helper_cell $inst]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          return 0
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      incr registers
+    }
+  }
+  return [expr {$registers > 0}]
+}
+
+proc mad_branch_registers {} {
+  set moved {}
+  foreach net [[mad_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[mad_is_helper_cell $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [mad_is_leaf_net [$out getNet]]} {
+            lassign [$out getAvgXY] found x y
+            lappend leaves [list [$out getNet] $x $y]
+          }
+        }
+      } elseif {[$master getType] eq "CORE" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers] == 0 || [llength $leaves] == 0} continue
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found px py
+      set best {}
+      foreach leaf $leaves {
+        lassign $leaf leaf_net x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$best eq {} || $distance < [lindex $best 1]} {
+          set best [list $leaf_net $distance]
+        }
+      }
+      lassign $best leaf_net distance
+      $iterm disconnect
+      $iterm connect $leaf_net
+      lappend moved [list [[$iterm getInst] getName] [$net getName] [$leaf_net getName] $distance]
+    }
+  }
+  return $moved
+}
+
+set branch_moves [mad_branch_registers]
+foreach move $branch_moves {
+  lassign $move register from to distance
+  utl::info FLW 1111 [format "Clock tree: register %s moved from branch net %s to leaf net %s (%.1f um away)." \
+    $register $from $to [mad_um $distance]]
+}
+utl::info FLW 1112 "Clock tree: [llength $branch_moves] registers moved from branch nets to leaf nets."
+# The resizer refuses to edit a netlist changed behind its back
+estimate_parasitics -placement
+
 # CLOCK SKEW
 # The builder's H-tree is not balanced between its branches: on run 19 the
 # core_clk registers were clocked 52.5 ps apart at SS, and the means of the
