@@ -35,6 +35,7 @@ set_propagated_clock [all_clocks]
 
 # CLOCK PINS BY CLOCK AND KIND
 set groups [dict create]
+set ends [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   foreach iterm [$inst getITerms] {
@@ -60,6 +61,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     set arrival [expr {($early + $late) / 2.0}]
     dict lappend groups "$clock $kind" $arrival
+    dict lappend ends "$clock $kind" [list $arrival [$inst getName] [[$iterm getNet] getName]]
     if {$kind eq "registers" && [$inst getGroup] ne "NULL"} {
       dict lappend groups "$clock $kind in VDD_MSG" $arrival
     }
@@ -73,4 +75,23 @@ foreach key [lsort [dict keys $groups]] {
   set sum [tcl::mathop::+ {*}$arrivals]
   puts [format "INSERTION %s %-32s %5d pins, mean %.1f, min %.1f, max %.1f ps" $corner $key [llength $arrivals] \
     [expr {$sum / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+# PERCENTILES, AND THE FIVE EARLIEST AND LATEST PINS WITH THE NETS THAT CLOCK THEM
+proc mad_ins_at {sorted share} {
+  return [lindex $sorted [expr {min([llength $sorted] - 1, int($share * [llength $sorted]))}]]
+}
+foreach key [lsort [dict keys $groups]] {
+  set sorted [lsort -real [dict get $groups $key]]
+  puts [format "PERCENTILES %s %-32s p1 %.1f, p5 %.1f, p50 %.1f, p95 %.1f, p99 %.1f ps" $corner $key \
+    [mad_ins_at $sorted 0.01] [mad_ins_at $sorted 0.05] [mad_ins_at $sorted 0.5] [mad_ins_at $sorted 0.95] [mad_ins_at $sorted 0.99]]
+}
+foreach key [lsort [dict keys $ends]] {
+  set sorted [lsort -real -index 0 [dict get $ends $key]]
+  foreach side {EARLIEST LATEST} pins [list [lrange $sorted 0 4] [lreverse [lrange $sorted end-4 end]]] {
+    foreach entry $pins {
+      lassign $entry arrival name net
+      puts [format "%s %s %-32s %.1f ps %s on %s" $side $corner $key $arrival $name $net]
+    }
+  }
 }
