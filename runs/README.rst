@@ -393,3 +393,13 @@ and wrote no record.
      - not routed
      - ECO 34 swaps, 15 hold buffers, 1 taken out; 411 nets to route, 378 of them held nets routed plain
      - run_25.rst
+   * - ECO of 374f812 (hold buffers below 10 ps plus 2 ps for the ECO's own route) on run 24's routed database, 3 threads (run 26)
+     - ae6ed4a (run 24's database)
+     - the ECO and the router's check after it; no final stage, no sign-off
+     - +4.5 on the ECO's extraction before its swaps, +52.4 after its route
+     - 0 on the ECO's extraction
+     - +11.7 ps at FF after the ECO's route (run 24: +8.4)
+     - 0 (the ECO's global route)
+     - 0 after the ECO's route; its check 0 markers
+     - ECO 37 swaps and 89 hold buffers, 192 nets rerouted (17 held nets among them)
+     - run_26.rst
