@@ -1013,12 +1013,29 @@ then gets a buffer of its own at its pin. Once the clock tree is built they
 are stitched again (flow/scan_restitch.tcl) in the same regions, ports and
 lengths, so that the shift links follow the tree. Each region is walked a
 leaf at a time from its earliest leaf, and each step goes to the nearest leaf
-whose first link asks at most 7 ps of hold at FF, counting the capture
-clock's lateness and the SDC's 5% derates on the clock paths below the point
-where they part. On run 19's placement this took the links asking more than
-7 ps from 603 to 63, and the chain wire from 18,530 to 24,255 um. Scan outputs of VDD_MSG chains
-pass clamps driven from the ``pwr_iso_en`` pin itself, because the isolation
-register is a scan flop and holds random data while shifting.
+whose first link asks at most 5 ps of hold at FF beyond a link inside one
+leaf (the 18 ps that such a link keeps on the placement estimate, less the
+13 ps margin of the repair at global route), counting the capture clock's
+lateness and the SDC's 5% derates on the clock paths below the point where
+they part. On run 19's placement the first setting, 7 ps, took the links
+asking more than 7 ps from 603 to 63, and the chain wire from 18,530 to
+24,255 um. On run 27's placement the 5 ps setting took the links asking
+more than 5 ps from 858 to 112, and the chain wire from 18,271 to 25,681 um.
+Scan outputs of VDD_MSG chains pass clamps driven from the ``pwr_iso_en``
+pin itself, because the isolation register is a scan flop and holds random
+data while shifting.
+
+The hold-repair cells on shift links come almost all from the repair at
+global route. Run 24 had 8 of them after the tree stage's repair (5 ps
+margin) and 452 after the repair at global route (13 ps margin). A link's
+own hold slack sits at that margin: on run 24's sign-off extraction the
+links without a cell kept 13.7 ps at the 5th percentile inside a leaf and
+12.7 ps between leaves. A link between leaves falls under the margin
+whenever the estimate reads its capture leaf a few picoseconds late, and
+25% of those links carried a cell against 1.5% of the links inside a leaf
+(runs/run_28.rst). A re-stitch with no headroom (run 28) took the count at
+global route from 448 to 350 for 12% more chain wire, still over the 300
+of release 1.3, and is not in the flow.
 
 Power domains
 -------------

@@ -403,3 +403,13 @@ and wrote no record.
      - 0 after the ECO's route; its check 0 markers
      - ECO 37 swaps and 89 hold buffers, 192 nets rerouted (17 held nets among them)
      - run_26.rst
+   * - flow of a36db14 with the scan re-stitch's headroom at 0 ps instead of 5 ps, on run 27's placement, tree stage and global route at 3 threads (run 28)
+     - ae6ed4a (run 27's synthesis and placement)
+     - global route and its repair; not routed
+     - +30.08 on the global-route estimate (run 27: +40.37)
+     - 0 on the global-route estimate
+     - +11.71 ps on the global-route estimate
+     - not recorded
+     - not routed
+     - 1,124 hold-repair cells at global route, 350 on shift paths (run 27: 1,229 and 448); chain wire 28,829 um (run 27: 25,681)
+     - run_28.rst
