@@ -409,7 +409,7 @@ and wrote no record.
      - +30.08 on the global-route estimate (run 27: +40.37)
      - 0 on the global-route estimate
      - +11.71 ps on the global-route estimate
-     - not recorded
+     - 0 (16.58% usage after the repair's route)
      - not routed
      - 1,124 hold-repair cells at global route, 350 on shift paths (run 27: 1,229 and 448); chain wire 28,829 um (run 27: 25,681)
      - run_28.rst
