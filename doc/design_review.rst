@@ -282,7 +282,9 @@ cover each row; a row whose run has not been made says so.
        routes only the nets that it changes.
      - run 24: the ECO routed 70 nets with every other net held, the router's
        check confirmed no marker and ran no further round, and the sign-off's
-       ``routing`` passed
+       ``routing`` passed; run 27: 211 nets, four end-of-line markers at one
+       spot confirmed and cleared by one more round, so the target is missed
+       there
    * - R7
      - Changes were to be judged at global route with
        ``make estimate-correlation``, which reads the previous layout's
@@ -294,7 +296,8 @@ cover each row; a row whose run has not been made says so.
        margin on the fitted estimate, and a fit made on one tree is trusted
        on a new tree only after a routed run of that tree.
      - run records with that count at global route against the ECO's count
-       after routing
+       after routing: runs 23 and 24 (667 and 677 under 13 ps), run 27 (673,
+       and the ECO then buffered 94 endpoints under 12 ps), run 28 (566)
    * - R8
      - A hold margin before routing equal to the fit's residual error (say
        3 ps) leaves every endpoint that lands between 3 and 10 ps to the ECO,
@@ -305,7 +308,9 @@ cover each row; a row whose run has not been made says so.
        of the FF hold error left after the fit, and the endpoint count at
        that margin is recorded.
      - global-route endpoint count (run 23: 667 under 13 ps); run 24: the
-       ECO added 33 hold buffers and swapped 37 cells, 70 in all
+       ECO added 33 hold buffers and swapped 37 cells, 70 in all; run 27,
+       with 2 ps more for the ECO's own route: 94 buffers, 47 swaps and one
+       buffer taken out, 142 in all
    * - R9
      - A finer last balance stage was offered to remove the 12.4 ps
        flow-only ``reg_clk`` latency. Without the latency, run 14's balance
@@ -319,7 +324,8 @@ cover each row; a row whose run has not been made says so.
        estimate's error (doc/plan.rst, Clock-wire estimate).
      - ``make estimate-correlation`` on run 19 (8.9 ps to match) and on run
        24 (8.9 ps to match, the fitted wires reading ``reg_clk`` 2.5 ps after
-       ``core_clk`` against 11.4 ps extracted); hold at ``scan_in[11]`` in
+       ``core_clk`` against 11.4 ps extracted) and on run 27 (9.3 ps to
+       match, 1.8 ps against 11.1 ps); hold at ``scan_in[11]`` in
        ``scan_shift`` at FF
    * - R10
      - A census of the ECO's repairs on the final database would read both

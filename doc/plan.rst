@@ -595,7 +595,22 @@ arrivals of their leaves. The earliest register then read 361.7 ps and the
 spread went from 58.7 to 38.8 ps. The late end, 400.5 ps on the branch of
 ``clkbuf_5_10_0``, stays. On that estimate, a larger driver on its
 ``clkbuf_6_21__f`` net took 3.4 ps off it, and a larger ``clkbuf_5_10_0``
-took nothing more, so that branch is left as it is.
+took nothing more, so that branch is left as it is. In run 27, the first
+run with the move, sign-off read the ``core_clk`` registers from 360.6 to
+405.3 ps at SS, 44.7 ps apart (run 24: 344.1 to 405.3 ps).
+
+That branch holds 286 registers, mostly the ingress port registers at the
+west edge. Its level-6 tap, ``clkbuf_6_21__f``, stands beside its parent at
+y = 86 um and drives 13 leaf buffers from y = 95 to 130 um; on run 24's
+sign-off extraction the wire from it to its farthest leaf takes 16.4 ps,
+the most of any net in the clock network. The two RE memories' own clock
+buffers also hang on its parent net, ``clkbuf_5_10_0``, from 86 um away. On
+the placement estimate, moving the memories' clock buffers next to the
+drivers of the nets that feed them took 3 ps off the latest registers and
+clocked ``u_re0`` and ``u_re1`` 64 and 50 ps later, so they stay beside the
+memories. A tree that meets 35 ps needs this branch's taps placed among
+its leaves, which the builder does not do and the flow does not yet do
+either.
 
 Clock-wire estimate
 ~~~~~~~~~~~~~~~~~~~

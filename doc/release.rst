@@ -1,34 +1,35 @@
-Nuthatch-MAD 1.2
+Nuthatch-MAD 1.3
 ================
 
-Nuthatch-MAD 1.2 is the MsgA detector block, hardened flat in ASAP7 at
+Nuthatch-MAD 1.3 is the MsgA detector block, hardened flat in ASAP7 at
 983.04 MHz, with the switched VDD_MSG domain. It is released at commit
-cdd5057. The RTL, outline, memories, power grid, bumps and limits are those
-of release 1.1 (commit aa9fffe); the RTL is the frozen one of 2e3afaf with
-one later change (ae6ed4a, the ``m_axis_tlast`` reset).
+aaf3ac6. The RTL, outline, memories, power grid, bumps and limits are those
+of releases 1.1 and 1.2; the RTL is the frozen one of 2e3afaf with one later
+change (ae6ed4a, the ``m_axis_tlast`` reset). The testbench is unchanged
+since aa9fffe.
 
-Release 1.2 changes the flow, the SDC and the documents. It recovers the
-surplus hold-repair cells of release 1.1 and builds the clock trees to a
-clock-path slew limit of their own:
+Release 1.3 changes the flow and the documents. It moves hold repair ahead
+of routing, to its causes, and keeps the ECO after routing small:
 
-* each memory is clocked through a buffer of its own, fed from the register
-  tree two stages above its nearest leaf, and the tree's nets are held to the SDC's 83 ps
-  clock-path limit (``set_max_transition -clock_path``, derived in the
-  specification, "Clock tree"), which ``make clock-slew`` checks at every
-  tree pin, corner and mode;
-* the clock-wire estimate is fitted to the extraction (``make
-  estimate-correlation`` now reports wire delay and resistance), and the
-  flow-only ``reg_clk`` source latency is refitted to 12.4 ps;
-* hold is repaired to 5 ps before routing, where the estimates were up to
-  166 ps pessimistic at FF, and to 10 ps by the ECO on its own extraction of
-  the routed database, which also takes out hold-repair cells that the
-  extraction shows are not needed;
-* after the ECO, the router's own checker runs over the ECO's routed nets in
-  rounds and routes the nets at each confirmed marker again.
+* delay stages on the early branches of the ``core_clk`` tree, registers
+  left on branch nets moved onto leaf nets, and every cell of the clock
+  network dont_touch from the repair after the tree on (specification,
+  "Clock skew");
+* a fine last stage for the ``reg_clk`` balance, and no flow-only
+  ``reg_clk`` latency: the fitted clock wires read the gap within 10 ps of
+  the extraction ("Clock-wire estimate");
+* scan chains stitched again once the tree is built, in the same regions,
+  ports and lengths ("Scan");
+* signal-wire resistance and capacitance fitted per layer to the
+  extraction, every port held against the other clock's mean, and a 13 ps
+  hold margin at global route ("Signal-wire estimate");
+* an ECO that swaps cells to SLVT until setup has 52 ps on its own
+  extraction, places delay buffers below 10 ps of hold plus 2 ps for its own
+  route, and routes only the nets that it changed, every other net held as
+  fixed metal ("Setup after routing", "Hold after the ECO's route").
 
-Placement, the clock trees and the wiring therefore differ from release
-1.1's. The outline, pins, M7 bands, power grid and bumps do not, and the
-integration notes hold for both, with the figures of release 1.2.
+The outline, pins, M7 bands, power grid and bumps are those of release 1.2,
+and the integration notes hold for both, with the figures of release 1.3.
 
 Views
 -----
@@ -43,68 +44,85 @@ To build them, link ``build/`` to a folder outside the checkout and run:
 
 * ``make signoff``: the flow to GDS on 12 threads, the views with their
   read-back, the project's checks with their faults and ``signoff run``. It
-  ends with ``signoff: N passed, N failed`` and took 3 hours 9 minutes on a
-  15-core machine in run 19, 37 minutes of it in the router's check
-  after the ECO.
+  ends with ``signoff: N passed, N failed``. In run 27 it took 3 hours 24 minutes on
+  a 15-core machine.
 * ``make views``: the views alone, from the routed database in ``build/``.
   ``make views-check`` and ``make views-read`` then read them back.
 
 Figures
 -------
 
-The figures come from the release run (run 19): one ``make signoff`` from a
-clean checkout of cdd5057 with an empty build folder, which ended
-"signoff: 26 passed, 0 failed" with "SIGNOFF PASS nuthatch_mad: 29 passed",
-and ``signoff run --release`` on the same build, which ended "SIGNOFF PASS
-nuthatch_mad: 29 passed". Release 1.1's come from its release run (run 12).
+The figures come from the release run (run 27, runs/run_27.rst): one
+``make signoff`` from a clean checkout of aaf3ac6 with an empty build
+folder, whose ``signoff run`` ended "SIGNOFF PASS nuthatch_mad: 29 passed",
+and ``signoff run --release`` on the same build, which ended
+"SIGNOFF PASS nuthatch_mad: 29 passed". ``make signoff`` itself ended "signoff: 25 passed, 1 failed":
+``hold-buffers`` fails on its shift-path bar (below). Release 1.2's figures
+come from its release run (run 19).
 
-.. list-table:: Main sign-off figures, run 19 against run 12
+.. list-table:: Main sign-off figures, run 27 against run 19
    :header-rows: 1
 
    * - Item
-     - Limit
-     - Release 1.1 (run 12)
+     - Limit or bar
      - Release 1.2 (run 19)
+     - Release 1.3 (run 27)
    * - Setup at SS, ``func`` and ``msg_off``
-     - 0 ps
-     - +30.2 ps
+     - 0 ps; at least release 1.2's
      - +49.0 ps
+     - +52.3 ps
    * - Hold at SS, TT and FF, every mode
-     - 0 ps
-     - +32.4, +20.2 and +7.5 ps
+     - 0 ps; at FF at least release 1.2's
      - +24.3, +15.1 and +8.9 ps
+     - +18.7, +17.7 and +10.8 ps
    * - Hold-repair cells: count, area, summed delay at FF
-     - half of release 1.1's
-     - 5,918, 431.4 um2, 100.9 ns
+     - 1,500, 109.35 um2, 24.0 ns
      - 2,206, 160.8 um2, 35.3 ns
+     - 1,322, 96.4 um2, 20.3 ns
+   * - Of them on scan shift paths
+     - 300
+     - 1,178
+     - 470 (missed)
+   * - ECO after routing: cells changed, nets routed again
+     - 200 and 500
+     - 882 and 1,905
+     - 142 and 211
+   * - Router's check after the ECO's route
+     - no marker, no further round
+     - 50 markers, four rounds
+     - 4 markers at one spot, one round (missed)
+   * - ``core_clk`` registers at SS, first to last
+     - 35 ps
+     - 52.5 ps
+     - 44.7 ps (missed)
    * - Port-register skew, worst corner
-     - 50.9 ps (45.8 ps for release 1.2)
-     - 48.6 ps
+     - 45.8 ps
      - 31.1 ps
+     - 27.6 ps
    * - Clock slew at the registers, TT
      - 60 ps
-     - 46.9 ps
      - 18.5 ps
+     - 19.8 ps
    * - Worst clock-tree pin at SS
-     - 83 ps (release 1.2's SDC)
-     - 102.0 ps, 14 pins over
-     - 77.0 ps, none over
+     - 83 ps
+     - 77.0 ps
+     - 67.3 ps
    * - Data slew at SS
      - 320 ps
-     - 285.7 ps
      - 269.4 ps
+     - 277.7 ps
    * - Standard-cell area
-     - below release 1.1's
-     - 11,474 um2
      - 11,205 um2
+     - 11,205 um2
+     - 11,138 um2
    * - Power in the peak-workload window, of it the clock network
-     - not above release 1.1's
-     - 114.2 and 10.05 mW
+     - 114.1 mW
      - 114.1 and 10.09 mW
+     - 113.95 and 9.91 mW
    * - Static IR drop, VDD, VDD_MSG and VSS
      - 2.4%
-     - 1.69%, 2.20% and 2.15%
      - 1.70%, 2.09% and 2.15%
+     - 1.67%, 2.10% and 2.15%
    * - Occasion cycles, full workload
      - 491,520
      - 340,782
@@ -115,47 +133,66 @@ nuthatch_mad: 29 passed". Release 1.1's come from its release run (run 12).
      - the same
    * - Utilization, cells and macros
      - 53%
-     - 52.4%
      - 51.8%
+     - 51.6%
    * - SLVT share
      - 32%
-     - 5.43%
      - 5.79%
-   * - Routing rule violations
-     - 0
-     - 0
-     - 0
-   * - DRC and LVS
-     - no error beyond a stock block's
-     - pass
-     - pass
+     - 6.01%
+   * - Routing rule violations, DRC and LVS
+     - 0; no error beyond a stock block's
+     - 0; pass
+     - 0; pass
    * - Scan shift, 16 chains
      - every bit
      - 0 wrong
      - 0 wrong
 
-Hold at SS and TT and the SLVT share moved the wrong way. Hold is now
-repaired to 5 ps before routing and to 10 ps by the ECO, where release 1.1
-repaired to 15 ps on estimates that read it pessimistically; FF binds, and
-it is better. The SLVT share is 0.36 points higher, from the repairs before
-routing. VDD's static drop rose by 0.01 point. Power is within 0.1 mW of
-release 1.1's; the hold-repair cells draw 79 against 207 uW, and the clock
-network 0.04 mW more.
+Setup, hold at TT and FF, hold-repair cells, port skew, area, power and
+the clock network's power are better than release 1.2's. These moved the
+other way, inside their limits:
+
+* Hold at SS is +18.7 ps against +24.3 ps, on the shift link from
+  ``scan_in[10]`` into ``g_lane[3].u_lane.prod_im[5]``. Hold is repaired at
+  FF, where it binds, and 884 fewer hold-repair cells leave less surplus at
+  the slow corner.
+
+* The SLVT share is 0.22 points higher. The layout brings 4,887 SLVT
+  cells into the ECO against release 1.2's 4,801 (the repair after the tree
+  made 4,619 flavour swaps against 3,725; which paths took them was not
+  traced), the ECO's swaps to its
+  52 ps setup target add 47, and release 1.2's ECO added 826 cells net
+  (854 hold buffers less 28) to the count of cells, against 93 here.
+* Register clock slew at TT is 1.3 ps higher, on a leaf of the VDD_MSG
+  branch (``u_msg/u_engine.u_lane1.base_re[15]``); data slew at SS is 8.3 ps
+  higher, on a scan input in VDD_MSG. Neither was traced further.
+* VDD_MSG's static drop is 0.01 point higher.
+
+Three targets of this release are missed. The ``core_clk`` registers
+spread 44.7 ps against 35 ps: the late branch under ``clkbuf_5_10_0``, the
+ingress port registers at the west edge, sets the late end, and the flow
+has no step that places a branch's taps among its leaves. Hold-repair cells
+on shift links are 470 against 300: a shift link's own hold slack sits at
+the 13 ps margin of the repair at global route, and three settings of the
+re-stitch have not moved enough links off it. Both are listed as pending in
+signoff/pending with their best figures. The router's checker confirmed one
+spot of end-of-line markers after the ECO's route, and one more round
+cleared it; runs 24 and 26 of the same ECO had none.
 
 Known issues
 ------------
 
-* The ECO's routes meet held metal where the detailed router counts no
-  violation, and the router's own checker then routes the nets at each
-  confirmed marker again, in rounds. Run 19 needed four rounds of routing
-  and one of checking. The number of rounds that another layout needs is
-  not known ahead; the flow allows six, and a marker left after them fails
-  the sign-off's routing check.
-* ``reg_clk`` carries a flow-only source latency of 12.4 ps, derived in the
-  specification ("Clock-wire estimate"). The balance adds whole stages of
-  about 24 ps, and it stopped with ``reg_clk`` 10.7 ps before ``core_clk``
-  on its estimate, 11.2 ps on the extraction. The latency needs a new fit
-  after any change to the clock tree.
+* The ECO holds every net that it does not change as fixed metal, and the
+  router does not count every end-of-line rule against that metal: in run
+  27 its checker confirmed four markers at one spot, and one more round of
+  routing cleared them. The flow allows six rounds, and a marker left after
+  them fails the sign-off's routing check.
+* ``core_clk`` skew is 44.7 ps at SS against the 35 ps target, and
+  hold-repair cells on shift paths 470 against 300 (above).
+* ``reg_clk`` is clocked 11.2 ps after ``core_clk`` at SS on the extraction
+  (6.7 ps at TT, 1.5 ps at FF). The fitted clock wires read 1.8 ps, within
+  the 10 ps inside which the flow carries no latency of its own; the chip
+  balances against the views' extracted insertion delays.
 * The memories are the kit's fakeram views with a typical corner only, so
   their timing and power are estimates. Their 10% derate and the block's
   5% derate are not carried in the Liberty models, and the chip's analysis
@@ -172,6 +209,20 @@ Known issues
   that are proved in parts (the verification note, "Coverage and mutants").
 * The power-down fault run names no net after "the first of them" in its
   failure message.
+
+Release 1.2
+-----------
+
+Release 1.2 (commit cdd5057, run 19) changed the flow, the SDC and the
+documents of release 1.1: memories clocked through their own buffers, the
+clock trees held to the SDC's 83 ps clock-path limit, a clock-wire estimate
+fitted to the extraction with a 12.4 ps flow-only ``reg_clk`` latency, a
+5 ps hold margin before routing, and an ECO that restored hold to 10 ps on
+its own extraction and was followed by the router's own checker in rounds.
+Its known issues that release 1.3 closes: 854 hold buffers and 1,905 nets
+routed again by the ECO, 50 markers cleared in four rounds of routing after
+it, the flow-only ``reg_clk`` latency, and 2,206 hold-repair cells.
+Release 1.2 stays buildable from cdd5057.
 
 Release 1.1
 -----------

@@ -4,10 +4,11 @@ Runs
 One row per run of the layout flow that decided something. Slacks are setup
 at the SS corner in ``func`` unless stated. A record of each run is in the file
 named in the last column. runs/signoff.csv holds the main figures of
-release 1.2's release run (run 19), written by ``signoff run --record`` on
+release 1.3's release run (run 27), written by ``signoff run --record`` on
 its build (``make signoff-full SIGNOFF_ARGS=--record`` runs the same).
-Before that run it held run 17's, recorded on run 17's build, and before
-that those of run 12, release 1.1's release run. Run 14 failed its sign-off
+Before that run it held those of run 19, release 1.2's release run, then
+run 17's, recorded on run 17's build, and before that those of run 12,
+release 1.1's release run. Run 14 failed its sign-off
 and wrote no record.
 
 .. list-table::
@@ -403,6 +404,16 @@ and wrote no record.
      - 0 after the ECO's route; its check 0 markers
      - ECO 37 swaps and 89 hold buffers, 192 nets rerouted (17 held nets among them)
      - run_26.rst
+   * - release 1.3's release run: ``make signoff`` from a clean checkout of aaf3ac6, then ``signoff run --release`` and ``--record`` on its build (run 27)
+     - ae6ed4a
+     - GDS and every group of ``make signoff`` (25 passed, ``hold-buffers`` failed on the shift-path bar); ``signoff run`` SIGNOFF PASS, 29 passed; ``--release`` SIGNOFF PASS nuthatch_mad: 29 passed
+     - +52.3 at sign-off (+40.37 on the global-route estimate, +26.7 on the ECO's extraction before its swaps)
+     - 0 at sign-off
+     - +10.8 ps at FF, +18.7 ps at SS
+     - 0
+     - 0 after the detailed route and the ECO's route; the ECO's check confirmed 4 markers at one spot, cleared in one round; 0 routing markers at sign-off
+     - 51.6% of 43,768 um2; 11,138 um2; ECO 47 swaps, 94 hold buffers and 1 taken out, 211 nets rerouted
+     - run_27.rst
    * - flow of a36db14 with the scan re-stitch's headroom at 0 ps instead of 5 ps, on run 27's placement, tree stage and global route at 3 threads (run 28)
      - ae6ed4a (run 27's synthesis and placement)
      - global route and its repair; not routed

@@ -315,7 +315,7 @@ Hold at SS and TT::
 Layout
 ------
 
-.. image:: final_layout.png
+.. image:: run_19_layout.png
 
 Drawn from run 19's final database by ``make layout-picture`` in the
 release checkout.

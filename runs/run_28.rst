@@ -70,6 +70,9 @@ is the control.
    * - Of them on links between leaves
      - 317
      - 213
+   * - Endpoints under the 13 ps hold margin before that repair (``RSZ-0046``)
+     - 673
+     - 566
    * - Setup after the repair at global route
      - +40.37 ps
      - +30.08 ps
