@@ -49,6 +49,7 @@ ECO
   [INFO FLW-0996] ECO slew swap u_occasion.cand_row[8][40]$_DFFE_PP_ SDFHx2_ASAP7_75t_R -> SDFHx2_ASAP7_75t_SL.
   [INFO FLW-0950] ECO after the swaps: setup 52.3 ps (TNS 0.0 ps, 0 endpoints), hold 2.8 ps (TNS 0.0 ps, 0 endpoints).
   [INFO FLW-0958] ECO: 94 hold buffers added, 1 hold buffers taken out.
+  [INFO FLW-0988] ECO: 26 held signal nets at the pins of changed cells routed again: _35204_, scan_en_leaf_113_out, net30465, _35132_, _06191_, _07675_, _35216_, net10631, _44749_, _20744_, _07581_, net29698, net10649, u_ingress.beat_data\[65\], net31703, net10664, net10698, net24981, net29743, net31206, _04835_, net10669, _07450_, net31321, net31236, _04824_.
   [INFO FLW-0959] ECO: 94 cells new, resized or moved; 211 nets to route again.
   [INFO FLW-0964] ECO: detailed route left 0 violations in 386 s.
   [INFO FLW-0950] ECO after: setup 52.3 ps (TNS 0.0 ps, 0 endpoints), hold 11.0 ps (TNS 0.0 ps, 0 endpoints).
@@ -68,8 +69,12 @@ The router's check after it::
 
 The ECO changed 142 cells against the bar of 200 (46 setup swaps, one slew
 swap, 94 hold buffers, one buffer taken out; run 19: 854 buffers and 28
-taken out) and routed 211 nets again against 500, 26 of them held nets on
-whose metal a new cell stood. Every other net was held as special wiring.
+taken out) and routed 211 nets again against 500: the nets of the new and removed
+buffers, and the 26 held signal nets of ``FLW-0988`` above, whose metal lay
+at a pin of a new or resized cell and which the ECO therefore routes again
+rather than move the cell (flow/eco.tcl, HELD METAL AT CHANGED CELLS).
+Every other net was held as special wiring, so that the router routes
+only the changed nets.
 Of the 94 buffers, 30 went to endpoints under 10 ps and 64 to endpoints
 from 10 to 12 ps (``MAD_ECO_HOLD_ROUTE``); 35 are on ``u_ingress.beat_data``
 inputs and 33 on scan links.
