@@ -605,12 +605,18 @@ y = 86 um and drives 13 leaf buffers from y = 95 to 130 um; on run 24's
 sign-off extraction the wire from it to its farthest leaf takes 16.4 ps,
 the most of any net in the clock network. The two RE memories' own clock
 buffers also hang on its parent net, ``clkbuf_5_10_0``, from 86 um away. On
-the placement estimate, moving the memories' clock buffers next to the
+the placement estimate of run 27's tree, moving the memories' clock buffers next to the
 drivers of the nets that feed them took 3 ps off the latest registers and
 clocked ``u_re0`` and ``u_re1`` 64 and 50 ps later, so they stay beside the
-memories. A tree that meets 35 ps needs this branch's taps placed among
-its leaves, which the builder does not do and the flow does not yet do
-either.
+memories. Moving ``clkbuf_6_21__f`` to the centre of its 14 loads, on the
+same estimate of run 27's tree, took 0.3 ps off the latest register and
+put the 99th percentile 2.2 ps later, since the long wire then lies on its
+parent's net. The branch is late at every level below ``clkbuf_3_2_0``:
+on run 24's tree ``clkbuf_5_10_0``'s output comes about 6 ps after those of
+its siblings on the estimate (its net carries the memories' buffers and
+12.5 ps of wire), and the nets
+below it add the rest. No single move tried on the estimate takes more than
+3.4 ps off it, and the flow has no step that speeds up a late branch.
 
 Clock-wire estimate
 ~~~~~~~~~~~~~~~~~~~

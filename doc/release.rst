@@ -171,7 +171,8 @@ other way, inside their limits:
 Three targets of this release are missed. The ``core_clk`` registers
 spread 44.7 ps against 35 ps: the late branch under ``clkbuf_5_10_0``, the
 ingress port registers at the west edge, sets the late end, and the flow
-has no step that places a branch's taps among its leaves. Hold-repair cells
+has no step that speeds up a late branch; the moves tried on the estimate
+took at most 3.4 ps off it (specification, "Clock skew"). Hold-repair cells
 on shift links are 470 against 300: a shift link's own hold slack sits at
 the 13 ps margin of the repair at global route, and three settings of the
 re-stitch have not moved enough links off it. Both are listed as pending in

@@ -146,10 +146,13 @@ have missed, each with its best figure and its cause (`hold-buffers` and
   between the 1st and 99th percentiles, against the 35 ps target
   (doc/plan.rst, "Clock skew"); 46.1 ps in run 21 (e3d9670), 61.2 ps in run
   24 (a9316b3) and 52.5 ps in release 1.2. The late end is the branch under
-  `clkbuf_5_10_0`, the ingress port registers at the west edge, whose tap
-  stands up to 45 um from its leaves; the delay stages only delay early
-  branches, and no step of the flow places a branch's taps among its
-  leaves. A larger tap driver took 3.4 ps off it on the placement estimate.
+  `clkbuf_5_10_0`, the ingress port registers at the west edge, late by
+  about 6 ps at that buffer's output against its siblings and by more on
+  the long nets below it; the delay stages only delay early branches, and
+  no step speeds up a late one. On the placement estimate a larger tap
+  driver took 3.4 ps off it, and moving its tap `clkbuf_6_21__f` among its
+  leaves or the memories' clock buffers off its parent net took no more
+  than 3 ps (doc/plan.rst).
 * Hold-repair cells on scan shift paths: 470 in run 27 (aaf3ac6) against
   300; 452 in run 24 (a9316b3), 508 in run 21 (e3d9670), and 350 at global
   route with no re-stitch headroom (run 28, a36db14's flow, not routed,
