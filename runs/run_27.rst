@@ -286,8 +286,13 @@ Missed and not checked
   ``g_lane[3].u_lane.prod_im[5]``), the SLVT share (6.01 against 5.79%),
   register clock slew at TT (19.8 against 18.5 ps), data slew at SS (277.7
   against 269.4 ps) and VDD_MSG's static drop (2.10 against 2.09%).
-* The cause of the four end-of-line markers was not traced beyond the two
-  nets; runs 24 and 26 had none on the same ECO.
+* The four end-of-line markers lie on ``re_wr_data[30]``, the memory write
+  data net that the ECO routed again for two of its buffers, at
+  ``u_frontend.u_re2.u_macro/wd_in[30]`` and ``u_re3.u_macro/wd_in[30]``
+  (hold 10.0 and 10.7 ps before, both within the 2 ps allowance for the
+  ECO's own route), against the held net ``u_msg/_00403_`` on M4. Why the
+  router counted no violation there was not traced; runs 24 and 26 had no
+  marker.
 * The clock slew rise was not traced. Its worst pin,
   ``u_msg/u_engine.u_lane1.base_re[15]``, sits on a leaf of the VDD_MSG
   branch.
