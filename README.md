@@ -160,8 +160,10 @@ have missed, each with its best figure and its cause (`hold-buffers` and
   whose 13 ps margin lies inside a shift link's own hold slack
   (runs/run_28.rst). `make hold-buffers` fails on that bar.
 * The router's checker confirmed four end-of-line markers at one spot on M4
-  after the ECO's route in run 27 (aaf3ac6), which the router had not
-  counted against the held metal; one more round cleared them. Runs 24
+  after the ECO's route in run 27 (aaf3ac6), on `re_wr_data[30]`, routed
+  again for two memory-input buffers that the 2 ps allowance for the ECO's
+  route added, against a held net; the router had not counted them, and one
+  more round cleared them. Runs 24
   (a9316b3) and 26 (374f812 on run 24's database) had none. Routing plain
   the held nets near the changes (run 24's second ECO, 0b2cf62) gave 34
   confirmed markers and cost hold, and a route with every kept net plain
