@@ -45,12 +45,12 @@ cells and 211 nets (882 cells, 1,905 nets), `core_clk` registers within
 
 It misses three of its own targets, listed under Open: the `core_clk`
 spread of 35 ps, 300 hold-repair cells on scan shift paths, and no marker
-from the router's check after the ECO's one route. Hold at SS (+18.7
-against +24.3 ps), the SLVT share (6.01 against 5.79%), register clock slew
+from the router's check after the ECO's one route. Against run 19
+(cdd5057), run 27 (aaf3ac6) has hold at SS (+18.7 against +24.3 ps), the SLVT share (6.01 against 5.79%), register clock slew
 (19.8 against 18.5 ps at TT), data slew (277.7 against 269.4 ps at SS) and
 VDD_MSG's static drop (2.10 against 2.09%) moved the wrong way inside their
 limits (doc/release.rst gives why). Hold at SS and TT stays below release
-1.1's (+32.4 and +20.2 ps), which repaired to 15 ps on pessimistic
+1.1's (+32.4 and +20.2 ps in run 12, aa9fffe), which repaired to 15 ps on pessimistic
 estimates.
 
 Release 1.2 (commit cdd5057, run 19, runs/run_19.rst) and release 1.1
@@ -145,14 +145,15 @@ have missed, each with its best figure and its cause (`hold-buffers` and
 * `core_clk` registers: 44.7 ps apart at SS in run 27 (aaf3ac6), 39.1 ps
   between the 1st and 99th percentiles, against the 35 ps target
   (doc/plan.rst, "Clock skew"); 46.1 ps in run 21 (e3d9670), 61.2 ps in run
-  24 (a9316b3) and 52.5 ps in release 1.2. The late end is the branch under
+  24 (a9316b3) and 52.5 ps in release 1.2 (run 19, cdd5057). The late end is the branch under
   `clkbuf_5_10_0`, the ingress port registers at the west edge, late by
-  about 6 ps at that buffer's output against its siblings and by more on
-  the long nets below it; the delay stages only delay early branches, and
-  no step speeds up a late one. On the placement estimate a larger tap
-  driver took 3.4 ps off it, and moving its tap `clkbuf_6_21__f` among its
-  leaves or the memories' clock buffers off its parent net took no more
-  than 3 ps (doc/plan.rst).
+  about 6 ps at that buffer's output against its siblings on run 24's
+  tree and by more on the long nets below it; the delay stages only delay
+  early branches, and no step speeds up a late one. On the placement
+  estimate a larger tap driver took 3.4 ps off it (run 24's tree,
+  a9316b3), and moving its tap `clkbuf_6_21__f` among its leaves or the
+  memories' clock buffers off its parent net took no more than 3 ps (run
+  27's tree, aaf3ac6; doc/plan.rst).
 * Hold-repair cells on scan shift paths: 470 in run 27 (aaf3ac6) against
   300; 452 in run 24 (a9316b3), 508 in run 21 (e3d9670), and 350 at global
   route with no re-stitch headroom (run 28, a36db14's flow, not routed,
@@ -171,12 +172,14 @@ have missed, each with its best figure and its cause (`hold-buffers` and
   runs/eco_plain_route.rst) stalled at 96 violations, so neither is in the
   flow.
 * The SLVT share is 6.01% in run 27 (aaf3ac6) against 5.79% in release
-  1.2: the layout brings 4,887 SLVT cells into the ECO (release 1.2:
-  4,801), and the ECO's swaps to its 52 ps setup target add 47. The repair
-  after the tree made 4,619 flavour swaps against 3,725 in release 1.2;
+  1.2 (run 19, cdd5057): the layout brings 4,887 SLVT cells into the ECO
+  (run 19: 4,801), and the ECO's swaps to its 52 ps setup target add 47.
+  The repair after the tree made 4,619 flavour swaps against 3,725 in run
+  19;
   which paths took them was not traced.
 * Register clock slew at TT (19.8 against 18.5 ps) and data slew at SS
-  (277.7 against 269.4 ps) rose against release 1.2 in run 27 (aaf3ac6),
+  (277.7 against 269.4 ps) rose in run 27 (aaf3ac6) against release 1.2
+  (run 19, cdd5057),
   both in VDD_MSG, inside their limits; neither was traced.
 * `reg_clk` lies 11.2 ps after `core_clk`'s mean at SS in run 27 (aaf3ac6),
   where the balance read -0.1 ps on its estimate and the fitted clock wires
