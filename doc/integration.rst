@@ -261,22 +261,27 @@ Power-up:
      - no occasion in flight and no section open
    * - ``IRQ_STATUS`` (0x18)
      - 3 ``ABORT``
-     - a packet had ``ABORTED`` set or ended with the abort trailer
+     - the report of an aborted occasion started, or was cut short by the
+       abort trailer. It can be set before that packet has left.
 
-With VDD_MSG off, preamble detection and its reports go on. An occasion whose
-first DMRS beat arrives while the domain is not ready drops its DMRS and is
-reported with its candidates and ``DMRS_DROPPED``. Occasions without DMRS
-are never affected.
+With VDD_MSG off, preamble detection and its reports go on. An occasion
+drops its DMRS, and is reported with its candidates and ``DMRS_DROPPED``,
+when ``STATUS.MSG_READY`` is low in the cycle after its first DMRS beat is
+taken. Occasions without DMRS are never affected.
 
-If the domain stops being ready after an occasion's DMRS was taken, the
-occasion is aborted, and the decoder sees one of two packets at egress:
+If the domain stops being ready after an occasion's DMRS was taken and before
+its last estimate has been read from the VDD_MSG memories, the occasion is
+aborted (interface note, "Power-down"), and the decoder sees one of two
+packets at egress:
 
-* The report had not started: the header has ``ABORTED`` set, the candidate
-  beats carry no engine fields and no estimate beats follow.
-* The report was sending estimate beats: the packet ends with an abort
-  trailer (``m_axis_tuser`` = 3, ``m_axis_tdata`` zero, ``m_axis_tlast``
-  high) in place of the remaining estimate beats. The decoder must discard
-  such a packet.
+* The abort came before the header was fixed, which happens up to eight
+  cycles before the header is presented: the header has ``ABORTED`` set,
+  ``ENGINE_RUN`` clear, ``A`` and passes run zero, the candidate beats carry
+  no engine fields and no estimate beats follow.
+* The abort came after that: the packet ends with an abort trailer
+  (``m_axis_tuser`` = 3, ``m_axis_tdata`` zero, ``m_axis_tlast`` high) in
+  place of the remaining estimate beats. The decoder must discard such a
+  packet.
 
 In both cases ``m_axis_tlast`` closes the packet, and the next packets follow
 in occasion order.

@@ -5,7 +5,7 @@ Nuthatch-MAD takes the frequency-domain REs of one PRACH occasion and of its Msg
 PUSCH DMRS on one AXI4-Stream port, and returns one report packet per occasion on
 another. Software sets the occasion parameters over AXI4-Lite. This note gives
 what is seen at the ports and registers, with the arithmetic in the block plan
-(doc/plan.rst, "Arithmetic").
+("Arithmetic").
 
 Ports
 -----
@@ -142,10 +142,10 @@ With ``G`` configured stream groups (``GROUPS_M1 + 1``):
   ``tuser`` is ``{g, 1}``.
 
 The occasion parameters are taken from the registers when the first PRACH beat
-of the occasion is accepted. A write whose response is given at least four
-``core_clk`` cycles before that beat applies to the occasion. A write whose
-response comes after it applies from the next occasion. Within those four
-cycles the order is free.
+of the occasion is accepted. A write applies to the occasion if
+``s_axil_bvalid`` rises at least four ``core_clk`` edges before the edge that
+takes that beat, and from the next occasion if it rises at that edge or later.
+In between the order is free.
 
 Malformed input
 ~~~~~~~~~~~~~~~
@@ -179,15 +179,18 @@ Each of these raises ``IRQ_STATUS.SECTION_ERROR`` and counts once in
 When ``s_axis_tready`` is low
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``s_axis_tready`` is low while the core reset acts, and in these waits:
+``s_axis_tready`` is low while the core reset acts, and between sections until
+a beat has been offered for one cycle, so the first beat of every section is
+taken one cycle after it is offered at the earliest. It is also low in these
+waits:
 
 * The first PRACH beat waits until the correlator has finished reading the
   previous occasion's REs, and while four occasions are in flight.
-* The first DMRS beat of an occasion that will run the engine waits until the
-  previous engine occasion has been reported. An occasion whose DMRS is
-  dropped (see "Power-down") never waits.
+* The first DMRS beat of an occasion waits until the previous engine occasion
+  has been reported, unless VDD_MSG is not ready. Whether its DMRS then enters
+  the engine or is dropped is set out under "Power-down".
 
-Dropped beats are accepted at one per cycle.
+The other beats of a section, dropped ones too, are accepted at one per cycle.
 
 Egress report
 -------------
@@ -219,9 +222,9 @@ that a core reset drops all occasions in flight. A packet is a header beat,
    * - 34
      - ``ENGINE_RUN``: the passes ran to their end
    * - 35
-     - ``ABORTED``: VDD_MSG went away after the occasion's DMRS was taken
+     - ``ABORTED``: the occasion was aborted before its header was fixed (see "Power-down")
    * - 36
-     - ``DMRS_DROPPED``: DMRS expected, but VDD_MSG was not available at its first beat
+     - ``DMRS_DROPPED``: DMRS expected, but dropped for want of VDD_MSG (see "Power-down")
    * - 127:37
      - zero
 
@@ -257,9 +260,10 @@ An estimate beat (``tuser`` = 2) holds stream ``s`` of one accepted user, with
 PRB ``b`` in bits ``32b+31 : 32b`` (I in the low 16 bits, Q in the high 16).
 Users come in candidate order, streams in ascending order.
 
-If VDD_MSG goes away while estimate beats are being sent, the packet ends with
-an abort trailer (``tuser`` = 3, ``tdata`` zero, ``tlast`` high) in place of
-the remaining estimate beats. The decoder discards such a packet.
+If the occasion is aborted after its header is fixed (see "Power-down"), the
+packet ends with an abort trailer (``tuser`` = 3, ``tdata`` zero, ``tlast``
+high) in place of the remaining estimate beats. The decoder discards such a
+packet.
 
 The report holds ``m_axis_tvalid`` high with the beat stable until
 ``m_axis_tready``. A stall of any length loses nothing. While it lasts,
@@ -269,8 +273,8 @@ Registers
 ---------
 
 All registers are 32 bits, at byte addresses. ``wstrb`` selects the bytes
-written. Addresses not listed read as zero and ignore writes. Every response is
-OKAY.
+written. Addresses not listed read as zero and ignore writes. Bits outside the
+listed fields read as zero and ignore writes. Every response is OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +328,7 @@ OKAY.
      - ``ERR_COUNT``
      - RO
      - 0
-     - 15:0 ``SECTION_ERRORS``, 31:16 ``OVERFLOWS``, each saturating
+     - 15:0 ``SECTION_ERRORS``, 31:16 ``OVERFLOWS`` (occasions with more than 16 detections), each saturating
    * - 0x24
      - ``OCC_COUNT``
      - RO
@@ -344,12 +348,15 @@ Field rules:
 ``STATUS.MSG_READY`` is high when the VDD_MSG domain is out of reset and not
 isolated. ``ERR_COUNT`` and ``OCC_COUNT`` are kept in the core domain and are
 cleared by a core reset. ``IRQ_STATUS`` is kept in the register domain, so a
-core reset leaves bits that are already set, and software clears them.
+core reset leaves bits that are already set, and software clears them. An
+event in the last two ``core_clk`` cycles before a core reset takes effect may
+be lost.
 
 ``IRQ_STATUS`` bits are set by ``REPORT_DONE`` (a packet's last beat was
 accepted), ``OVERFLOW`` (an occasion had more than 16 detections),
-``SECTION_ERROR`` and ``ABORT`` (a packet had ``ABORTED`` set or ended with a
-trailer). ``irq`` is high while any enabled bit is set.
+``SECTION_ERROR`` and ``ABORT`` (the report of an aborted occasion started, or
+was cut short by the trailer). ``ABORT`` can be set before that packet has
+left. ``irq`` is high while any enabled bit is set.
 
 Collisions
 ~~~~~~~~~~
@@ -393,8 +400,9 @@ after it rises.
 
 During a reset the port behind it accepts nothing: ``s_axis_tready`` and
 ``m_axis_tvalid`` are low during a core reset, and ``s_axil_awready``,
-``wready`` and ``arready`` are low during a register reset. Each port may
-accept a transfer in the first cycle after its reset has ended.
+``wready`` and ``arready`` are low during a register reset. A transfer may be
+presented from the first cycle after its port's reset has ended, and is taken
+as at any other time.
 
 Power-down
 ----------
@@ -411,15 +419,20 @@ VDD_MSG, and must raise ``pwr_msg_rst_n`` and lower ``pwr_iso_en`` only after th
 rail is stable.
 
 An occasion with ``DMRS_EN`` set takes its DMRS into the engine only if
-VDD_MSG is ready when its first DMRS beat is taken. Otherwise its DMRS beats
-are dropped and it is reported with candidates only and ``DMRS_DROPPED``.
+``STATUS.MSG_READY`` is high in the cycle after its first DMRS beat is taken.
+Otherwise its DMRS beats are dropped and it is reported with candidates only
+and ``DMRS_DROPPED``.
 
 If VDD_MSG stops being ready after an occasion's DMRS was taken and before its
-last estimate beat, the occasion is aborted:
+last estimate has been read from the VDD_MSG memories (up to three beats before
+that beat leaves a stalled egress), the occasion is aborted:
 
-* before its report starts: the packet has ``ABORTED`` set, its candidate beats
-  have no engine fields and no estimate beats follow;
-* during its estimate beats: the packet ends with the abort trailer.
+* before its header is fixed, up to eight ``core_clk`` cycles before the header
+  is presented: the packet has ``ABORTED`` set, ``ENGINE_RUN`` clear, ``A`` and
+  passes run zero, its candidate beats have no engine fields and no estimate
+  beats follow. This holds for an occasion without candidates too.
+* after that: the packet ends with the abort trailer in place of its remaining
+  estimate beats.
 
 An aborted occasion releases the residual memories at once, and a new
 occasion can use the engine once VDD_MSG is ready again. Occasions without

@@ -6,8 +6,8 @@ PRACH occasion it correlates up to 16 receive streams against up to four
 Zadoff-Chu roots, finds preambles in the combined delay profiles, and hands the
 candidates to an estimate-and-cancel engine that works on the DMRS of the MsgA
 PUSCH occasion. Reports and channel estimates leave on a 128-bit AXI4-Stream
-to the PUSCH decoder. The ports, formats and registers are in
-doc/interface.rst.
+to the PUSCH decoder. The ports, formats and registers are in the interface
+note.
 
 The block is one level, ``nuthatch_mad``, hardened flat in ASAP7 at
 983.04 MHz and signed at SS, 0.63 V, 100 C. The engine side sits on VDD_MSG, a
@@ -231,9 +231,10 @@ register-port reset leaves running occasions alone.
    read.
 3. The detector starts when a candidate-buffer entry is free, writes the
    candidates into it and releases the profile memories.
-4. Ingress takes the DMRS section. The occasion's engine bit is set at its first
-   DMRS beat if VDD_MSG is ready, and ingress then waits until the residual
-   memories are released before writing. Without the bit the beats are dropped.
+4. Ingress takes the DMRS section. Its first DMRS beat waits until the residual
+   memories are released, unless VDD_MSG is not ready. The engine bit is set
+   when that beat is taken, if VDD_MSG is ready then. Without the bit the beats
+   are dropped.
 5. The occasion at the head of the candidate buffer waits until its DMRS
    outcome is known: stored, dropped, in error, or not expected. With the bit,
    and with candidates, the engine runs its passes on it.
