@@ -23,16 +23,20 @@ set_domain_supply_net PD_AON -primary_power_net VDD -primary_ground_net VSS
 set_domain_supply_net PD_MSG -primary_power_net VDD_MSG -primary_ground_net VSS
 
 # ISOLATION
-# The clamps exist in the RTL as u_iso: kit AND gates outside the fence on VDD.
-# Those on data and handshakes follow the register of pwr_iso_en at the pin and
-# engage one core_clk cycle after it rises; those on the scan outputs take the
-# pin itself. The strategy records them, and no cell is to be inserted for it.
-set_isolation iso_u_iso -domain PD_MSG -applies_to outputs \
+# The clamps exist in the RTL as u_iso: kit AND gates outside the fence on VDD,
+# so no cell is to be inserted for either strategy. Data and handshakes take
+# the isolation register, which follows pwr_iso_en one core_clk cycle later.
+set_isolation iso_msg_data -domain PD_MSG -applies_to outputs \
+  -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
+  -isolation_signal u_power/iso_n -isolation_sense low -location parent
+# The scan outputs take the pin, because the isolation register is a scan flop
+# and carries shift data
+set_isolation iso_msg_scan -domain PD_MSG -elements {u_msg/scan_out} \
   -clamp_value 0 -isolation_power_net VDD -isolation_ground_net VSS \
   -isolation_signal pwr_iso_en -isolation_sense high -location parent
 # A clamp may be swapped to another flavour of the same gate on the routed
 # database, since the swap keeps its pins and wires
-use_interface_cell u_iso -domain PD_MSG -strategy iso_u_iso \
+use_interface_cell u_iso -domain PD_MSG -strategy {iso_msg_data iso_msg_scan} \
   -lib_cells {AND2x2_ASAP7_75t_R AND2x2_ASAP7_75t_L AND2x2_ASAP7_75t_SL}
 
 # No level shifters or switches: VDD_MSG is switched off chip at the voltage of VDD

@@ -591,6 +591,37 @@ switch $view {
     write_sdc -no_timestamp $out
   }
 
+  upf {
+    read_db $::env(MAD_VIEWS_ODB)
+    set file [open $::env(MAD_VIEWS_UPF)]
+    set text [read $file]
+    close $file
+
+    # FLOW CELLS IN THE FENCE
+    # The fence takes the buffers and inverters of u_msg's nets (tree, repair,
+    # hold and some of synthesis) under names outside u_msg, so they are listed
+    # as PD_MSG elements beside it
+    set listed {}
+    foreach inst [[mad_fence_group] getInsts] {
+      if {![mad_in_msg $inst]} {
+        lappend listed [$inst getName]
+      }
+    }
+    set listed [lsort $listed]
+    set file [open $out w]
+    puts -nonewline $file $text
+    puts $file ""
+    puts $file "# FLOW CELLS IN THE FENCE"
+    puts $file "# Written with the views from the $stage database"
+    puts $file "create_power_domain PD_MSG -update -elements \{"
+    foreach name $listed {
+      puts $file "  [list $name]"
+    }
+    puts $file "\}"
+    close $file
+    utl::info FLW 1113 "UPF: [llength $listed] fence cells outside u_msg listed as PD_MSG elements."
+  }
+
   default {
     error "unknown view $view"
   }

@@ -119,8 +119,9 @@ $(VIEWS_MODE_SDCS): $(VIEWS_DIR)/nuthatch_mad_%.sdc: $(VIEWS_SPEFS) $(VIEWS_ODB)
     $(VIEWS_MODE_SDC) | $(VIEWS_DIR)/logs
 	$(call views_run,sdc,sdc_$*,MAD_VIEWS_SDC=$(VIEWS_ROOT)/constraints/$*.sdc $(VIEWS_KIT_slow) $(VIEWS_KIT_fast))
 
-$(VIEWS_DIR)/nuthatch_mad.upf: $(VIEWS_ROOT)/constraints/nuthatch_mad.upf | $(VIEWS_DIR)/logs
-	cp $< $@
+# The constraint file with the flow's cells in the fence added to PD_MSG
+$(VIEWS_DIR)/nuthatch_mad.upf: $(VIEWS_ROOT)/constraints/nuthatch_mad.upf $(VIEWS_ODB) $(VIEWS_TCL) | $(VIEWS_DIR)/logs
+	$(call views_run,upf,upf,MAD_VIEWS_UPF=$<)
 
 # LAYOUT
 $(VIEWS_DIR)/nuthatch_mad.gds: $(VIEWS_RESULTS)/6_final.gds | $(VIEWS_DIR)/logs

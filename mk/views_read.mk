@@ -91,8 +91,10 @@ views-read-upf: $(VIEWS_DIR)/nuthatch_mad.upf $(VIEWS_ODB) $(VIEWS_ROOT)/scripts
 # with the setup of m_axis_tready raised by 50 ps, the early slow model with
 # the clock-to-output delay of s_axis_tready raised by 50 ps, the func SDC
 # with core_clk renamed, the scan_shift SDC without its case analysis on
-# scan_en, the netlist without one inverter, and the UPF with clamp value 1
-# or with scan_en as isolation signal
+# scan_en, the netlist without one inverter, and the UPF with clamp value 1,
+# with scan_en as isolation signal, without its list of the flow's cells in
+# the fence, or with the pin as the one isolation signal of every clamp
+# (tests/faults/upf_pin_isolation.upf)
 VIEWS_READ_FAULT_DIR = $(VIEWS_READ_DIR)/fault
 
 # Expects exit 1 and a line that names the fault
@@ -103,7 +105,7 @@ define views_read_expect
 else echo "fault $(1): NOT caught"; exit 1; fi
 endef
 
-views-read-fault: $(VIEWS_READ_DIR)/block_slow.txt $(VIEWS_DIR)/nuthatch_mad_slow.lib $(VIEWS_DIR)/nuthatch_mad_slow_min.lib \
+views-read-fault: $(VIEWS_READ_DIR)/block_slow.txt $(VIEWS_ROOT)/tests/faults/upf_pin_isolation.upf $(VIEWS_DIR)/nuthatch_mad_slow.lib $(VIEWS_DIR)/nuthatch_mad_slow_min.lib \
     $(VIEWS_DIR)/nuthatch_mad.sdc $(VIEWS_DIR)/nuthatch_mad_scan_shift.sdc \
     $(VIEWS_READ_DIR)/reference_func_slow.txt $(VIEWS_READ_DIR)/reference_scan_shift_slow.txt \
     $(VIEWS_DIR)/nuthatch_mad.v $(VIEWS_DIR)/nuthatch_mad_slow.spef $(VIEWS_DIR)/nuthatch_mad.upf $(VIEWS_ODB) \
@@ -158,3 +160,11 @@ views-read-fault: $(VIEWS_READ_DIR)/block_slow.txt $(VIEWS_DIR)/nuthatch_mad_slo
 	-$(call views_read_session,fault_upf_signal,UPF_FILE=$(VIEWS_READ_FAULT_DIR)/other_signal.upf UPF_ODB=$(abspath $(VIEWS_ODB)) \
 	  UPF_LIBS='$(VIEWS_SLOW_LIBS)',$(VIEWS_READ_OPENROAD) $(VIEWS_ROOT)/scripts/check_upf.tcl)
 	$(call views_read_expect,fault_upf_signal,UPF CHECK FAIL,set_isolation has -isolation_signal scan_en, not pwr_iso_en)
+	sed '/^# FLOW CELLS IN THE FENCE/,$$d' $(VIEWS_DIR)/nuthatch_mad.upf > $(VIEWS_READ_FAULT_DIR)/unlisted.upf
+	! cmp -s $(VIEWS_DIR)/nuthatch_mad.upf $(VIEWS_READ_FAULT_DIR)/unlisted.upf
+	-$(call views_read_session,fault_upf_unlisted,UPF_FILE=$(VIEWS_READ_FAULT_DIR)/unlisted.upf UPF_ODB=$(abspath $(VIEWS_ODB)) \
+	  UPF_LIBS='$(VIEWS_SLOW_LIBS)',$(VIEWS_READ_OPENROAD) $(VIEWS_ROOT)/scripts/check_upf.tcl)
+	$(call views_read_expect,fault_upf_unlisted,UPF CHECK FAIL,fence members of .* are in PD_AON)
+	-$(call views_read_session,fault_upf_pin,UPF_FILE=$(VIEWS_ROOT)/tests/faults/upf_pin_isolation.upf UPF_ODB=$(abspath $(VIEWS_ODB)) \
+	  UPF_LIBS='$(VIEWS_SLOW_LIBS)',$(VIEWS_READ_OPENROAD) $(VIEWS_ROOT)/scripts/check_upf.tcl)
+	$(call views_read_expect,fault_upf_pin,UPF CHECK FAIL,enables of [0-9]+ clamps do not follow their strategy: iso_u_iso on pwr_iso_en from register)
