@@ -66,7 +66,8 @@ domain-check-fault:
 
 # LANDING CHECKS
 # Each step runs even when an earlier one failed, and the last line counts them.
-CI_STEPS := model-test signoff-ci flow-ci scan-check-fault domain-check domain-check-fault signoff-early
+CI_STEPS := model-test memory-check memory-check-fault signoff-ci flow-ci scan-check-fault domain-check domain-check-fault \
+  signoff-early
 
 ci:
 	@pass=0; fail=0; \
@@ -103,7 +104,7 @@ SIGNOFF_GROUP_views  := views views-check views-check-fault
 SIGNOFF_GROUP_checks := floorplan-final domain-final slvt-share slvt-share-fault residual-latency \
   residual-latency-fault grid-model grid-model-fault
 SIGNOFF_GROUP_scan   := scan-sim scan-sim-fault
-SIGNOFF_GROUP_reset  := fourstate-sim fourstate-sim-fault
+SIGNOFF_GROUP_reset  := fourstate-sim fourstate-sim-fault memory-check memory-check-fault
 SIGNOFF_GROUP_power  := powerdown-sim
 SIGNOFF_GROUP_powerfault := powerdown-sim-fault
 SIGNOFF_GROUP_signoff := signoff-full clock-slew clock-slew-fault estimate-correlation hold-buffers hold-buffers-fault \
@@ -157,4 +158,4 @@ layout-picture: flow-picture
 .PHONY: signoff signoff-full floorplan-final domain-final layout-picture
 
 -include flow/flow.mk
--include mk/scan.mk mk/netsim.mk mk/targets.mk mk/grid.mk mk/views.mk mk/views_read.mk
+-include mk/scan.mk mk/netsim.mk mk/targets.mk mk/grid.mk mk/views.mk mk/views_read.mk mk/memory.mk

@@ -1,0 +1,36 @@
+// Single-port 256x128 memory with registered read data.
+module sram_256x128 (
+  input  wire         clk,
+  input  wire         rst,
+  input  wire         rd_en,
+  input  wire [7:0]   rd_addr,
+  input  wire         wr_en,
+  input  wire [7:0]   wr_addr,
+  input  wire [127:0] wr_data,
+  output reg  [127:0] rd_data
+);
+
+  wire [127:0] macro_rd;
+  reg          rd_pending;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (rd_en | wr_en),
+    .we_in   (wr_en),
+    .addr_in (wr_en ? wr_addr : rd_addr),
+    .wd_in   (wr_data),
+    .rd_out  (macro_rd)
+  );
+
+  // Capture only after a read, because the macro drives X while idle
+  always @(posedge clk) begin
+    rd_pending <= rd_en & ~wr_en;
+    if (rd_pending)
+      rd_data <= macro_rd;
+  end
+
+  // A read and a write never meet on one macro
+  always @(posedge clk)
+    assert (!(rd_en === 1'b1 && wr_en === 1'b1)) else $error("sram_256x128: read and write in one cycle");
+
+endmodule
