@@ -90,9 +90,7 @@ module mad_frontend #(
 
   sram_256x128 u_re0 (
     .clk     (clk),
-`ifndef SYNTHESIS
     .rst     (rst),
-`endif
     .rd_en   (re_rd_en[0]),
     .rd_addr (re_rd_addr),
     .wr_en   (re_wr_sel[0]),
@@ -103,9 +101,7 @@ module mad_frontend #(
 
   sram_256x128 u_re1 (
     .clk     (clk),
-`ifndef SYNTHESIS
     .rst     (rst),
-`endif
     .rd_en   (re_rd_en[1]),
     .rd_addr (re_rd_addr),
     .wr_en   (re_wr_sel[1]),
@@ -116,9 +112,7 @@ module mad_frontend #(
 
   sram_256x128 u_re2 (
     .clk     (clk),
-`ifndef SYNTHESIS
     .rst     (rst),
-`endif
     .rd_en   (re_rd_en[2]),
     .rd_addr (re_rd_addr),
     .wr_en   (re_wr_sel[2]),
@@ -129,9 +123,7 @@ module mad_frontend #(
 
   sram_256x128 u_re3 (
     .clk     (clk),
-`ifndef SYNTHESIS
     .rst     (rst),
-`endif
     .rd_en   (re_rd_en[3]),
     .rd_addr (re_rd_addr),
     .wr_en   (re_wr_sel[3]),
@@ -231,9 +223,7 @@ module mad_frontend #(
 
   sram_256x64 u_prof0 (
     .clk     (clk),
-`ifndef SYNTHESIS
     .rst     (rst),
-`endif
     .rd_en   (comb_rd_en[0] | det_rd_en[0]),
     .rd_addr (prof_rd_addr),
     .wr_en   (comb_wr_en[0]),
@@ -244,9 +234,7 @@ module mad_frontend #(
 
   sram_256x64 u_prof1 (
     .clk     (clk),
-`ifndef SYNTHESIS
     .rst     (rst),
-`endif
     .rd_en   (comb_rd_en[1] | det_rd_en[1]),
     .rd_addr (prof_rd_addr),
     .wr_en   (comb_wr_en[1]),

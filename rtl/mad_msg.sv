@@ -143,9 +143,7 @@ module mad_msg (
 
   sram_256x128 u_res0 (
     .clk     (clk),
-`ifndef SYNTHESIS
     .rst     (rst),
-`endif
     .rd_en   (res0_rd_en),
     .rd_addr (eng_res_rd_row),
     .wr_en   (res0_wr_en),
@@ -156,9 +154,7 @@ module mad_msg (
 
   sram_256x128 u_res1 (
     .clk     (clk),
-`ifndef SYNTHESIS
     .rst     (rst),
-`endif
     .rd_en   (res1_rd_en),
     .rd_addr (eng_res_rd_row),
     .wr_en   (res1_wr_en),
@@ -177,9 +173,7 @@ module mad_msg (
 
   sram_256x64 u_est0 (
     .clk     (clk),
-`ifndef SYNTHESIS
     .rst     (rst),
-`endif
     .rd_en   (est0_rd_en),
     .rd_addr (est_row),
     .wr_en   (est0_wr_en),
@@ -190,9 +184,7 @@ module mad_msg (
 
   sram_256x64 u_est1 (
     .clk     (clk),
-`ifndef SYNTHESIS
     .rst     (rst),
-`endif
     .rd_en   (est1_rd_en),
     .rd_addr (est_row),
     .wr_en   (est1_wr_en),

@@ -1,9 +1,7 @@
 // Single-port 256x128 memory with registered read data.
 module sram_256x128 (
   input  wire         clk,
-`ifndef SYNTHESIS
-  input  wire         rst,                 // for the enable check only
-`endif
+  input  wire         rst,
   input  wire         rd_en,
   input  wire [7:0]   rd_addr,
   input  wire         wr_en,
