@@ -487,7 +487,8 @@ changes. A session loads one corner only, so that no view mixes two.
      - the ``scan_shift`` mode (``scan_en`` held at 1, 100 MHz on both clock
        ports)
    * - ``nuthatch_mad.upf``
-     - the power intent, a copy of the block's UPF
+     - the power intent: the block's UPF, with the flow's cells in the fence
+       added to ``PD_MSG`` by name
 
 The slow corner uses the kit's SS libraries at 0.63 V and 100 C, the fast
 corner the FF libraries at 0.77 V and 0 C. The memories have a single typical
@@ -516,11 +517,15 @@ views-read-fault``):
   OpenSTA passes no clock edge through a gate whose enable is held at 1,
   while the sign-off times them. The worst slacks are printed beside the
   sign-off's.
-* It reads the UPF with a strict parser and holds it to the database. The
-  domain ``PD_MSG`` is ``u_msg`` on VDD_MSG, and the isolation strategy's
-  signal, sense, clamp value and location must be those that the clamp rule
-  checks. All 177 nets that leave VDD_MSG must end on clamps of ``u_iso``
-  of the cells that the UPF names, enabled from ``pwr_iso_en``.
+* It reads the UPF with a strict parser and holds it to the database.
+  ``PD_MSG`` is ``u_msg`` and the fence cells listed beside it, every fence
+  member must be one of them, and each must be on VDD_MSG. All 177 nets that
+  leave VDD_MSG must end on clamps of ``u_iso`` of the cells that the UPF
+  names. Each clamp's enable must come from its strategy's own signal with
+  the strategy's sense: the 173 of ``iso_msg_data`` from the isolation
+  register (``u_power/iso_n``, active low), which must follow
+  ``pwr_iso_en`` inverted, and the four of ``iso_msg_scan`` from the
+  ``pwr_iso_en`` pin (active high).
 
 Timing and parasitics
 ~~~~~~~~~~~~~~~~~~~~~

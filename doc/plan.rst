@@ -296,8 +296,10 @@ The residual loop reads a word, multiplies, subtracts and writes it back six
 cycles after the read, against the limit of seven. At one word every two
 cycles, the write of word ``j`` falls in the read slot of word ``j+3``, which
 is on the other macro because the lowest address bit selects the macro. The
-wrapper asserts that no macro sees a read and a write in one cycle, and an
-assertion in ``mad_engine`` holds the latency.
+wrapper asserts that no macro sees a read and a write in one cycle and that
+both enables are known, from the edge after its reset is first seen, and an
+assertion in ``mad_engine`` holds the latency. ``make memory-check`` shows
+the wrapper's assertion firing in a four-state run.
 
 Clocks and resets
 -----------------
@@ -1065,9 +1067,19 @@ Power domains
 VDD feeds the ingress, correlator, combiner and detector, occasion control,
 register port, report, egress and clamps. VDD_MSG feeds ``u_msg``: the engine,
 loop control and the residual and estimate memories. VSS is shared. The UPF
-(constraints/nuthatch_mad.upf) declares ``PD_AON`` and ``PD_MSG`` with
-isolation on every output of ``u_msg``, and no level shifters or switches,
-since the rail is switched off chip at the same voltage.
+(constraints/nuthatch_mad.upf) declares ``PD_AON`` and ``PD_MSG``, and no
+level shifters or switches, since the rail is switched off chip at the same
+voltage. Every output of ``u_msg`` is isolated by one of two strategies:
+
+* ``iso_msg_data``: the 173 data and handshake outputs, on the isolation
+  register ``u_power/iso_n``, active low;
+* ``iso_msg_scan``: the four scan outputs (``u_msg/scan_out``), on the pin
+  ``pwr_iso_en``, active high, because the isolation register is a scan flop
+  and carries shift data.
+
+The UPF of the views adds to ``PD_MSG`` every fence member outside ``u_msg``,
+written from the final database. These are the buffers and inverters of
+``u_msg``'s nets that the fence takes (below).
 
 Clamps are kit AND gates with the inverted isolation register on one input,
 placed outside the fence, so valid, ready, status and data all clamp low. The

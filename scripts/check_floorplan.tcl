@@ -719,7 +719,21 @@ proc mad_check_fence {legal} {
 
 # UPF
 # The power intent names only objects that exist: the domain's instance, the
-# clamps, the isolation enable and the supply nets
+# clamps, the isolation enables and the supply nets
+
+# A signal of the RTL names the register that it became in the flat
+# database, u_power/iso_n as u_power.iso_n$_DFF_P_
+proc mad_upf_register {block signal} {
+  set flat [string map {/ .} $signal]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {($name eq $flat || [string first "$flat\$" $name] == 0) && [[$inst getMaster] isSequential]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc mad_check_upf {} {
   set problems {}
   set upf [expr {[info exists ::env(MAD_UPF)] ? $::env(MAD_UPF) : [file join $::env(MAD_ROOT) constraints nuthatch_mad.upf]}]
@@ -761,8 +775,17 @@ proc mad_check_upf {} {
       set_isolation {
         incr isolation
         set signal [lindex $words [expr {[lsearch $words -isolation_signal] + 1}]]
-        if {[$block findBTerm $signal] eq "NULL"} {
-          lappend problems "isolation signal $signal is no port"
+        if {[$block findBTerm $signal] eq "NULL" && ![mad_upf_register $block $signal]} {
+          lappend problems "isolation signal $signal is neither a port nor a register"
+        }
+        set index [lsearch $words -elements]
+        if {$index >= 0} {
+          foreach element [lindex $words [expr {$index + 1}]] {
+            set owner [lindex [split $element /] 0]
+            if {[llength [get_cells -quiet $owner/*]] == 0} {
+              lappend problems "isolation element $element is under no instance"
+            }
+          }
         }
         if {[lindex $words [expr {[lsearch $words -clamp_value] + 1}]] ne "0"} {
           lappend problems "the clamps do not clamp low"
@@ -779,8 +802,8 @@ proc mad_check_upf {} {
   if {$domains ne {PD_AON PD_MSG}} {
     lappend problems "domains are '$domains', not PD_AON and PD_MSG"
   }
-  if {$isolation != 1} {
-    lappend problems "$isolation isolation strategies"
+  if {$isolation != 2} {
+    lappend problems "$isolation isolation strategies, not 2"
   }
   mad_result upf $problems
 }
