@@ -102,13 +102,14 @@ domain-final:
 SIGNOFF_STEP_DIR := $(BUILD)/signoff-steps
 SIGNOFF_GROUP_views  := views views-check views-check-fault
 SIGNOFF_GROUP_checks := floorplan-final domain-final slvt-share slvt-share-fault residual-latency \
-  residual-latency-fault grid-model grid-model-fault
+  residual-latency-fault
 SIGNOFF_GROUP_scan   := scan-sim scan-sim-fault
 SIGNOFF_GROUP_reset  := fourstate-sim fourstate-sim-fault memory-check memory-check-fault
 SIGNOFF_GROUP_power  := powerdown-sim
 SIGNOFF_GROUP_powerfault := powerdown-sim-fault
-SIGNOFF_GROUP_signoff := signoff-full clock-slew clock-slew-fault estimate-correlation hold-buffers hold-buffers-fault \
-  views-read views-read-fault
+# The grid model loads each instance with the power that signoff-full measured
+SIGNOFF_GROUP_signoff := signoff-full grid-model grid-model-fault clock-slew clock-slew-fault estimate-correlation \
+  hold-buffers hold-buffers-fault views-read views-read-fault
 SIGNOFF_GROUPS := views checks scan reset power powerfault signoff
 
 # Results repeat exactly only at a fixed thread count.

@@ -1,8 +1,11 @@
 # SUPPLY GRID MODEL
 PYTHON ?= python3
-GRID_ODB ?= build/flow/results/asap7/nuthatch_mad/base/3_place.odb
+GRID_ODB ?= build/flow/results/asap7/nuthatch_mad/base/6_final.odb
 GRID_WORK ?= build/ir/grid
-GRID_MODEL = $(PYTHON) scripts/grid_model.py --odb $(GRID_ODB) --work $(GRID_WORK)
+# Each instance draws what the sign-off's power check measured on the final
+# layout in the peak-workload window, and the memories their limit
+GRID_POWER ?= build/signoff/full/power/instances.tsv
+GRID_MODEL = $(PYTHON) scripts/grid_model.py --odb $(GRID_ODB) --work $(GRID_WORK) --instances $(GRID_POWER)
 
 # The grid script places some straps by query, so the model reads its calls
 # as the flow's settings resolve them on the placed database

@@ -658,6 +658,8 @@ def build(args):
 
     measured = None
     if args.instances:
+        if not Path(args.instances).is_file():
+            raise ModelError(f"no power report {args.instances}: run the sign-off's power check first")
         measured = {}
         for line in Path(args.instances).read_text().splitlines()[1:]:
             words = line.split("\t")
