@@ -1251,25 +1251,26 @@ call on the same layer.
 
 We sized the straps with scripts/grid_model.py. It builds a resistor network
 of VDD, VDD_MSG and VSS from the calls in pdn.tcl and pdn_post.tcl and from
-the rows, cells and memories of a placed database, and solves it for the drop
-at every cell and memory. Its inputs are:
+the rows, cells and memories of a database, and solves it for the drop at
+every cell and memory. Its inputs are:
 
-* Resistances as the sign-off takes them: the kit's per-length figures at each
-  layer's minimum width (M5 0.463, M6 0.380, M7 0.401 ohm/sq), M8 and M9 as
-  M7 since the kit gives none, and 17.2, 11.8, 8.2 and 6.3 ohm a cut for V1 to
-  V3, V4 and V5, V6 and V7, and V8. Cut arrays follow each connection's cut
-  pitch.
+* The kit's resistance per length at each layer's minimum width (M5 0.463,
+  M6 0.380, M7 0.401 ohm/sq), and for M8 and M9, which the kit's platform
+  leaves without, the extraction rules' figures that flow/final.tcl sets
+  (0.336 and 0.356 ohm/sq). Cuts are 17.2, 11.8, 8.2 and 6.3 ohm for V1 to
+  V3, V4 and V5, V6 and V7, and V8, in arrays that follow each connection's
+  cut pitch.
 * Sources at the M9 vias of each net under a bump pad, taken as 20 um square.
   Power bumps are on the sites where column plus row is even, so the first
   site (25, 25) carries VDD, and (175, 75), (225, 25) and (225, 125) carry
   VDD_MSG.
-* Load at 1.25 times the peak budget (95 mW, 32 mW of it on VDD_MSG). Each
-  memory draws its limit at one access per cycle, and the rest of each
-  domain's budget is spread over its cells by area. The load is an estimate.
+* Load at 1.25 times the power of each instance that the sign-off's power
+  check measured on the final layout in the peak-workload window, with each
+  memory's limit at one access per cycle added as the sign-off adds it.
 
 At 1.25 times the load the bar is 3%, the same as 2.4% at the peak. The model
-exits non-zero above it. ``make grid-model`` runs it on the base placement,
-and ``make grid-model-fault`` shows it failing on M8 and M9 at a tenth of
+exits non-zero above it. ``make grid-model`` runs it on the final database
+after the sign-off, and ``make grid-model-fault`` shows it failing on M8 and M9 at a tenth of
 their width (16.4% on VDD) and refusing to run without the VDD_MSG bumps. It
 also refuses a placement of another floorplan. Its straps were compared track
 by track with the grids that pdngen and pdn_post.tcl built on both placements
@@ -1356,38 +1357,53 @@ VDD_MSG and VSS 2.64% at 1.25 times the load but VDD 3.54%, with one VDD bump
 fewer. The sign-off ``ir`` check on the routed database, with the measured
 power, decides.
 
-The model reads high against the sign-off's solver. On a trial routing of the
-earlier placement with this grid, but without a clock tree, the sign-off
-measured 106.1 mW in the workload's overlap window and found the drops below.
-The model, given the same power for each instance, found the worst cell of each
-net in the same place.
+The model reads high against the sign-off's solver. At the measured peak of
+run 29 it reads the worst VDD_MSG cell at 19.1 mV with M8 and M9 taken as M7,
+where the sign-off reads 12.9 mV. Cell by cell on VDD_MSG the model reads 1.15
+to 1.61 times the sign-off (10th to 90th percentile, median 1.28), and the
+excess grows with the distance from the VDD_MSG bumps, from 0.7 mV within
+10 um to 6.6 mV at 70 to 80 um. Nine tenths of the model's worst drop lies on
+M9 and M8, so the two solvers differ in the resistance of the top mesh. With
+M8 and M9 at 0.2 ohm/sq the model reads the far cells as the sign-off does
+but the cells 20 to 60 um out 9 to 17% low, so no single figure for the two
+layers reproduces the sign-off. The kit states none for them.
 
-.. list-table:: Worst drop at the measured power, % of 0.63 V (no clock tree)
+.. list-table:: Worst drop at 1.25 times run 29's measured peak, % of 0.63 V
    :header-rows: 1
 
    * - Net
-     - Sign-off ``ir``
-     - Model
+     - Model, M8 and M9 as M7
+     - Model, M8 and M9 from the extraction rules
+     - Sign-off ``ir`` at the peak, times 1.25
    * - VDD
-     - 8.55
-     - 10.6
+     - 2.87
+     - 2.72
+     - 2.20
    * - VDD_MSG
-     - 1.73
-     - 2.71
+     - 3.79
+     - 3.50
+     - 2.55
    * - VSS
-     - 9.20
-     - 10.1
+     - 4.05
+     - 3.70
+     - 2.69
 
-Those VDD and VSS drops sit in the channels between the RE memories, where
-the read-data flops drew about 68 uW each on the unbuffered clock net. They
-say nothing of the grid with a clock tree in place.
+The model misses its 3% on VDD_MSG and VSS (signoff/pending lists it). The
+worst VDD_MSG cells lie in the north-west of the fence, 80 to 100 um from the
+three VDD_MSG bumps that the chip's bump plan gives, and the worst VSS node is
+at the RE memories in the north-west corner. The top layers have no margin
+left to give: the M8 and M9 straps are at the deck's widest (2.0 um), and
+every track of their pitch carries one. The sign-off's ``ir`` check, on the
+routed database with the measured power, judges the target and passes.
 
 Budgets
 -------
 
 * IR drop: 3% at 1.25 times peak power, so 2.4% of the supply at the peak
-  workload. About 95 mW, 52 mW of it in memories, over 0.040 mm2. VDD_MSG draws
-  about 32 mW on three bumps.
+  workload. The peak is 113.7 mW as measured in run 29, 79.9 mW of it in the
+  memories (their Liberty power and the 6 or 4 mW limit of each), over
+  0.040 mm2. VDD_MSG draws 41.1 mW of it on three bumps. The grid was sized
+  at an earlier estimate of 95 mW, 32 mW of it on VDD_MSG.
 * SLVT at most 32% of cells. Synthesis maps to LVT and RVT, and repair uses
   SLVT only where slack needs it.
 * Ports: ingress 400 ps, egress 510 ps, AXI4-Lite 1.1 ns, ``pwr_iso_en``

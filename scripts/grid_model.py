@@ -21,6 +21,7 @@ ROOT = Path(__file__).resolve().parent.parent
 KIT = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
 TECH_LEF = KIT / "lef" / "asap7_tech_1x_201209.lef"
 SET_RC = KIT / "setRC.tcl"
+FINAL_RC = ROOT / "flow" / "final.tcl"
 SS_LIB = KIT / "lib" / "NLDM" / "asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib"
 
 # pdngen's default via arrays below M6, as found in the placed database
@@ -151,7 +152,7 @@ def read_pdn_line(line, stripes, connects, band, shifts, origins, path):
 
 # KIT
 def read_kit():
-    # ohms a square and ohms a cut, as signoff takes them
+    # ohms a square and ohms a cut, from the kit and the flow
     lef = re.sub(r"#.*", "", TECH_LEF.read_text())
     layers = {}
     for name, body in re.findall(r"^LAYER (\w+)\s*\n(.*?)^END \1\b", lef, re.M | re.S):
@@ -161,17 +162,18 @@ def read_kit():
         layers[name] = {"type": kind, "width": float(width[1]) if width else None,
                         "direction": direction[1][0] if direction else None}
     rc = dict(re.findall(r"set_layer_rc -(?:layer|via) (\w+) -resistance ([\d.eE+-]+)", SET_RC.read_text()))
+    # the kit has none for M8 and M9; the flow sets them from the extraction rules
+    top = dict(re.findall(r"^set_layer_rc -layer (M[89]) -resistance ([\d.eE+-]+)", FINAL_RC.read_text(), re.M))
+    if sorted(top) != ["M8", "M9"]:
+        raise ModelError(f"{FINAL_RC} sets no resistance for M8 and M9")
+    rc.update(top)
     sheet, cut = {}, {}
-    below = None
     for name, layer in layers.items():
         if layer["type"] == "ROUTING" and re.fullmatch(r"M\d", name):
-            if name in rc:
-                # kohm per um at the layer's minimum width
-                sheet[name] = float(rc[name]) * 1000 * layer["width"]
-                below = sheet[name]
-            else:
-                # the kit has none for M8 and M9; signoff takes the layer below's
-                sheet[name] = below
+            if name not in rc:
+                raise ModelError(f"no resistance for {name} in {SET_RC} or {FINAL_RC}")
+            # kohm per um at the layer's minimum width
+            sheet[name] = float(rc[name]) * 1000 * layer["width"]
         elif layer["type"] == "CUT" and name in rc:
             cut[name] = float(rc[name]) * 1000
     for name in ("V7", "V8"):
