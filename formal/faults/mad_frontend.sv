@@ -90,6 +90,7 @@ module mad_frontend #(
 
   sram_256x128 u_re0 (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (re_rd_en[0]),
     .rd_addr (re_rd_addr),
     .wr_en   (re_wr_sel[0]),
@@ -100,6 +101,7 @@ module mad_frontend #(
 
   sram_256x128 u_re1 (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (re_rd_en[1]),
     .rd_addr (re_rd_addr),
     .wr_en   (re_wr_sel[1]),
@@ -110,6 +112,7 @@ module mad_frontend #(
 
   sram_256x128 u_re2 (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (re_rd_en[2]),
     .rd_addr (re_rd_addr),
     .wr_en   (re_wr_sel[2]),
@@ -120,6 +123,7 @@ module mad_frontend #(
 
   sram_256x128 u_re3 (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (re_rd_en[3]),
     .rd_addr (re_rd_addr),
     .wr_en   (re_wr_sel[3]),
@@ -219,6 +223,7 @@ module mad_frontend #(
 
   sram_256x64 u_prof0 (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (comb_rd_en[0] | det_rd_en[0]),
     .rd_addr (prof_rd_addr),
     .wr_en   (comb_wr_en[0]),
@@ -229,6 +234,7 @@ module mad_frontend #(
 
   sram_256x64 u_prof1 (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (comb_rd_en[1] | det_rd_en[1]),
     .rd_addr (prof_rd_addr),
     .wr_en   (comb_wr_en[1]),

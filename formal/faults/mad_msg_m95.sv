@@ -143,6 +143,7 @@ module mad_msg_m95 (
 
   sram_256x128 u_res0 (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (res0_rd_en),
     .rd_addr (eng_res_rd_row),
     .wr_en   (res0_wr_en),
@@ -153,6 +154,7 @@ module mad_msg_m95 (
 
   sram_256x128 u_res1 (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (res1_rd_en),
     .rd_addr (eng_res_rd_row),
     .wr_en   (res1_wr_en),
@@ -171,6 +173,7 @@ module mad_msg_m95 (
 
   sram_256x64 u_est0 (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (est0_rd_en),
     .rd_addr (est_row),
     .wr_en   (est0_wr_en),
@@ -181,6 +184,7 @@ module mad_msg_m95 (
 
   sram_256x64 u_est1 (
     .clk     (clk),
+    .rst     (rst),
     .rd_en   (est1_rd_en),
     .rd_addr (est_row),
     .wr_en   (est1_wr_en),

@@ -1,6 +1,7 @@
 // Not equivalent: read data is captured after every cycle, idle ones included.
 module sram_256x128_m2 (
   input  wire         clk,
+  input  wire         rst,
   input  wire         rd_en,
   input  wire [7:0]   rd_addr,
   input  wire         wr_en,
@@ -28,8 +29,23 @@ module sram_256x128_m2 (
       rd_data <= macro_rd;
   end
 
+`ifndef SYNTHESIS
+  // Until the first reset the enables are unknown in four-state runs, so the
+  // check starts one edge after reset is first seen
+  reg reset_seen;
+
+  initial
+    reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (rst)
+      reset_seen <= 1'b1;
+
   // A read and a write never meet on one macro
   always @(posedge clk)
-    assert (!(rd_en === 1'b1 && wr_en === 1'b1)) else $error("sram_256x128: read and write in one cycle");
+    if (reset_seen)
+      assert (^{rd_en, wr_en} !== 1'bx && !(rd_en && wr_en))
+        else $error("sram_256x128: enables %b%b, not one or none", rd_en, wr_en);
+`endif
 
 endmodule
