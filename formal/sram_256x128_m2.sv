@@ -41,10 +41,10 @@ module sram_256x128_m2 (
     if (rst)
       reset_seen <= 1'b1;
 
-  // A read and a write never meet on one macro
+  // Both enables known, and never a read with a write
   always @(posedge clk)
     if (reset_seen)
-      assert (^{rd_en, wr_en} !== 1'bx && !(rd_en && wr_en))
+      assert ((rd_en === 1'b0 || rd_en === 1'b1) && (wr_en === 1'b0 || wr_en === 1'b1) && !(rd_en && wr_en))
         else $error("sram_256x128: enables %b%b, not one or none", rd_en, wr_en);
 `endif
 
