@@ -4,13 +4,14 @@ Integration notes
 Nuthatch-MAD is placed four times on the chip, once per carrier. The four
 instances are the same hard block. Each has its own VDD_MSG rail, switched by
 the chip's power controller, and all of them share VDD and VSS. The figures
-below come from the release run of release 1.3 (run 27, commit aaf3ac6),
-unless a line names another run. Release 1.3 keeps the outline, pins, M7
-bands, power grid and bumps of releases 1.1 and 1.2 (runs 12 and 19,
-commits aa9fffe and cdd5057) and of the layout of run 9 before them; its
-placement, clock trees and wires are new, so the IR drop, insertion delay,
-port skew and view figures are those of run 27. The view checks quoted
-below ran in run 27.
+below come from the release run of release 1.3.1 (run 29, the layout of
+b45f207 and the checks of 184cfa5), unless a line names another run.
+Release 1.3.1 keeps the outline, pins, M7 bands, power grid and bumps of
+releases 1.1 to 1.3 (runs 12, 19 and 27, commits aa9fffe, cdd5057 and
+aaf3ac6) and of the layout of run 9 before them; its netlist, placement,
+clock trees and wires are new, so the IR drop, insertion delay, port skew
+and view figures are those of run 29. The view checks quoted below ran in
+run 29.
 
 Outline and orientation
 -----------------------
@@ -160,9 +161,9 @@ from a strap beside it:
 The pads at (125, 25) and (175, 25) also cover straps that end at
 y = 17.9 um, just below the fence.
 
-The IR sign-off of run 27, with these sources and the measured power of the
-peak-workload window (113.95 mW), found a worst static drop of 1.67% on VDD,
-2.10% on VDD_MSG and 2.15% on VSS against 2.4%. In run 27 the view check
+The IR sign-off of run 29, with these sources and the measured power of the
+peak-workload window (113.71 mW), found a worst static drop of 1.76% on VDD,
+2.04% on VDD_MSG and 2.15% on VSS against 2.4%. In run 29 the view check
 found the 54 M9 pin shapes of the abstract on the pads of the 15 sites. It holds only when the chip
 puts a bump of the right net on every site of the table.
 
@@ -322,10 +323,10 @@ the clocks propagated in the ``func`` mode and a BUFx2 driving each port as in
 the block's SDC. Each pin's figure lies midway
 between its early and late arrival under the SDC's derates, which is how the
 port budgets find their mean. They come from scripts/insertion_delay.tcl on
-run 27's final database with the sign-off extraction of each corner, one
+run 29's final database with the sign-off extraction of each corner, one
 corner an OpenROAD session.
 
-.. list-table:: Insertion delay, ps (run 27)
+.. list-table:: Insertion delay, ps (run 29)
    :header-rows: 1
 
    * - Pins
@@ -335,29 +336,29 @@ corner an OpenROAD session.
      - FF mean, min, max
    * - ``core_clk`` registers
      - 9,992
-     - 377.7, 360.6, 405.3
-     - 279.2, 262.2, 301.2
-     - 223.4, 206.4, 244.8
+     - 373.3, 358.4, 393.2
+     - 277.3, 264.0, 295.6
+     - 222.7, 210.5, 244.8
    * - of them in VDD_MSG
      - 2,677
-     - 381.8, 371.1, 392.4
-     - 280.3, 271.7, 288.6
-     - 222.8, 215.3, 229.6
+     - 371.7, 358.4, 386.1
+     - 274.6, 264.0, 286.4
+     - 219.5, 210.5, 230.8
    * - ``reg_clk`` registers
      - 214
-     - 388.9, 386.1, 391.5
-     - 285.9, 283.8, 287.8
-     - 224.9, 223.0, 226.4
+     - 387.6, 385.6, 389.5
+     - 284.9, 283.5, 286.2
+     - 224.3, 222.9, 225.5
    * - Memory clock pins (``core_clk``)
      - 10
-     - 363.4, 351.3, 379.6
-     - 270.0, 261.9, 284.2
-     - 217.0, 210.8, 230.0
+     - 350.6, 344.5, 357.3
+     - 262.5, 260.2, 267.6
+     - 212.2, 208.6, 218.3
 
 For balancing at the top, each clock's register mean is the point that the
-block's port budgets count from. The ``reg_clk`` mean lies 11.2 ps after
-the ``core_clk`` mean at SS, 6.7 ps at TT and 1.5 ps at FF (in release 1.2,
-11.3, 10.4 and 12.4 ps before). Each memory is clocked through a buffer of its own,
+block's port budgets count from. The ``reg_clk`` mean lies 14.3 ps after
+the ``core_clk`` mean at SS, 7.6 ps at TT and 1.6 ps at FF (in release 1.3,
+11.2, 6.7 and 1.5 ps after). Each memory is clocked through a buffer of its own,
 about one stage ahead of the registers that write it.
 
 Port budgets
@@ -402,9 +403,10 @@ rest:
      - input and output 3 ns
 
 Port-register skew, the spread of the registers on port paths around
-the mean, was 27.6, 22.0 and 21.4 ps at SS, TT and FF in run 27 against
-50.9 ps (5% of the period) and release 1.3's 45.8 ps; release 1.2 read 31.1
-ps at worst and release 1.1 48.6 ps at SS.
+the mean, was 19.9, 18.2 and 22.2 ps at SS, TT and FF in run 29 against
+50.9 ps (5% of the period) and the 45.8 ps of releases 1.3 and 1.3.1;
+release 1.3 read 27.6 ps at worst, release 1.2 31.1 ps and release 1.1
+48.6 ps at SS.
 
 Scan
 ----
@@ -412,7 +414,7 @@ Scan
 Scan is full, with 16 chains stitched after placement. No chain crosses a
 power domain or a clock domain. In ``scan_shift`` one 100 MHz clock drives
 both clock ports, and ``scan_en`` held high also opens every clock gate. The
-chains were shifted on run 27's final netlist (``make scan-sim``) with no
+chains were shifted on run 29's final netlist (``make scan-sim``) with no
 wrong bit.
 
 .. list-table::
@@ -442,9 +444,9 @@ wrong bit.
 The clamps of chains 12 to 15 are driven from the ``pwr_iso_en`` pin itself,
 not from the isolation register, because that register is a scan flop and
 holds shifted data. The tester must therefore hold ``pwr_iso_en`` low, with
-VDD_MSG on, or those four outputs read 0. In run 27's netlist chains 0 to
-10, 13, 14 and 15 pass an odd number of inversions and shift out inverted,
-and chains 11 and 12 shift out true (in run 19's, chains 11 and 13). The
+VDD_MSG on, or those four outputs read 0. In run 29's netlist chains 0 to
+10, 12, 13 and 15 pass an odd number of inversions and shift out inverted,
+and chains 11 and 14 shift out true (in run 27's, chains 11 and 12). The
 chains are stitched again on every build of the tree, so the chip's test
 program takes each chain's sense from the release's own netlist.
 
@@ -508,7 +510,7 @@ views-read-fault``):
 * ``make views-read`` reads each corner's late and early models into
   OpenSTA around a one-instance wrapper and compares the setup and hold
   slack of every port, both edges, with the block's own timing at that
-  corner. In run 27 they agreed within 0.001 ps at both corners.
+  corner. In run 29 they agreed within 0.001 ps at both corners.
 * It also reads the netlist with each corner's SPEF and each mode's SDC into
   OpenSTA. Every driver with loads must be annotated, the SDC must load
   without a warning, and the endpoints left unconstrained must be exactly
@@ -541,7 +543,7 @@ Timing and parasitics
   arc from the latest path. The view script therefore measures the earliest
   and latest arrival at each output in the same session and writes the
   ``_min`` model, in which those arcs are moved earlier by the difference
-  (up to 132.3 ps at SS in run 27, on ``s_axis_tready``). A chip that reads only the
+  (up to 188.6 ps at SS in run 29, on ``s_axis_tready``). A chip that reads only the
   late model would see hold at the block's outputs up to that much too
   good.
 * The models declare VDD, VDD_MSG and VSS as plain input pins, since
@@ -551,7 +553,7 @@ Timing and parasitics
 * ASAP7 has one set of extraction rules, so the two SPEF files hold the same
   values. They are named by corner for tools that read one SPEF a corner.
 * A Liberty or SDC session stops when a driver with loads has no parasitics
-  in the SPEF. In run 27 the 1,093 unannotated drivers all had no loads (most
+  in the SPEF. In run 29 the 1,114 unannotated drivers all had no loads (most
   are the tree's dummy loads), and no driver was partly annotated.
 * The SDC keeps the drivers and loads of the block's port budgets (BUFx2 and
   10 fF). It refers the port delays to the register nearest the mean clock
@@ -565,21 +567,23 @@ every arc that passes a memory, and the memories' power, is an estimate. The
 block's SDC derates memory arcs by 10% and every other arc by 5%. Neither
 derate is in the Liberty models, so the chip must add both.
 
-These points remain open on release 1.3:
+These points remain open on release 1.3.1:
 
-* Hold at FF keeps 10.8 ps in every mode (11.0 ps in ``scan_shift``), on the
-  port path ``s_axis_tdata[13]`` into ``u_ingress.beat_data[13]``; at SS and
-  TT it keeps 18.7 and 17.7 ps. The block has not been timed flat inside a
-  chip.
-* ``reg_clk`` is clocked 11.2 ps after ``core_clk`` at the registers at SS
-  (1.5 ps at FF). The flow carries no latency of its own, and the views'
+* Hold at FF keeps 9.0 ps in ``func`` and ``msg_off`` (9.5 ps in
+  ``scan_shift``), on the port path ``s_axis_tdata[30]`` into
+  ``u_ingress.beat_data[30]``; at SS and TT it keeps 31.0 and 19.0 ps. The
+  block has not been timed flat inside a chip.
+* ``reg_clk`` is clocked 14.3 ps after ``core_clk`` at the registers at SS
+  (1.6 ps at FF). The flow carries no latency of its own, and the views'
   insertion delays are the extracted ones, so the chip balances against
   those.
-* The ``core_clk`` registers spread 44.7 ps at SS against the block's own
-  target of 35 ps. The ingress port registers at the west edge are the
-  latest (405.3 ps at SS); port-register skew is within its limit (27.6 ps
-  against 45.8 ps).
+* The block's own grid model reads VDD_MSG at 3.50% and VSS at 3.70% at
+  1.25 times the measured peak, against 3%, where the sign-off reads 2.04%
+  and 2.15% at the peak against 2.4% (block plan, "Power grid"). The chip's
+  own drop adds to the block's, so the chip's IR budget must leave room for
+  the block's figures.
 
 Every pin of the clock trees meets the SDC's 83 ps clock-path limit at SS
-in every mode, the worst at 67.3 ps, and the register clock pins read at
-most 19.8 ps at TT against 60 ps.
+in every mode, the worst at 77.7 ps, and the register clock pins read at
+most 18.1 ps at TT against 60 ps. The ``core_clk`` registers spread 34.8 ps
+at SS, within the block's own target of 35 ps.

@@ -112,6 +112,19 @@ egress beat held stable, and ``awready`` with ``wready``.
        read and a write in one cycle, an event against a W1C write swept cycle
        by cycle, and what each reset clears
 
+Memory wrappers
+---------------
+
+tb/memory/sram_enable_tb.sv runs each memory wrapper with its macro model in
+Icarus, which keeps unknown values. The enables stay unknown for four cycles
+before reset and through the first reset edge, then four writes and four
+reads are checked, then one cycle has an unknown enable and one a read with
+a write. ``make memory-check`` counts the wrapper's assertion messages by
+phase and passes only with none before reset or in traffic and exactly one
+in each of the two bad cycles. ``make memory-check-fault`` runs the same bench
+on a wrapper with the earlier form of the check, which excused unknown
+enables in every cycle, and must report the unknown enable as not caught.
+
 Coverage and mutants
 --------------------
 

@@ -4,9 +4,10 @@ Runs
 One row per run of the layout flow that decided something. Slacks are setup
 at the SS corner in ``func`` unless stated. A record of each run is in the file
 named in the last column. runs/signoff.csv holds the main figures of
-release 1.3's release run (run 27), written by ``signoff run --record`` on
+release 1.3.1's release run (run 29), written by ``signoff run --record`` on
 its build (``make signoff-full SIGNOFF_ARGS=--record`` runs the same).
-Before that run it held those of run 19, release 1.2's release run, then
+Before that run it held those of run 27, release 1.3's release run, then
+those of run 19, release 1.2's release run, then
 run 17's, recorded on run 17's build, and before that those of run 12,
 release 1.1's release run. Run 14 failed its sign-off
 and wrote no record.
@@ -424,3 +425,13 @@ and wrote no record.
      - not routed
      - 1,124 hold-repair cells at global route, 350 on shift paths (run 27: 1,229 and 448); chain wire 28,829 um (run 27: 25,681)
      - run_28.rst
+   * - release 1.3.1's release run: ``make flow-final`` from a clean checkout of b45f207, ``make signoff`` on its build from 184cfa5, then ``signoff run --record`` and, from 654913a, ``--release`` (run 29)
+     - b45f207 (the memory wrappers' reset port)
+     - GDS and every group of ``make signoff`` (25 passed; ``signoff-full`` on the record check, ``grid-model`` and ``hold-buffers`` failed); ``--record`` SIGNOFF PASS, 28 passed; ``--release`` SIGNOFF PASS, 29 passed
+     - +52.2 at sign-off (+21.43 on the global-route estimate, +14.1 on the ECO's extraction before its swaps)
+     - 0 at sign-off
+     - +9.0 ps at FF, +31.0 ps at SS
+     - 0 (16.13% usage)
+     - 0 after the detailed route and the ECO's route; the ECO's check confirmed 9 markers at four spots, cleared in two rounds; 0 routing markers at sign-off
+     - 51.6% of 43,768 um2; 11,115 um2; ECO 62 swaps, 112 hold buffers and 1 taken out, 231 nets rerouted
+     - run_29.rst

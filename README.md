@@ -9,94 +9,101 @@ channel estimates leave on a 128-bit AXI4-Stream. The block is hardened flat in
 ASAP7 at 983.04 MHz, and the estimate-and-cancel side sits on the switched
 supply VDD_MSG.
 
-![Layout of release 1.3 (run 27): memories blue, VDD_MSG cells tan in the fence, always-on cells grey, M7 bands pale blue](runs/final_layout.png)
+![Layout of release 1.3.1 (run 29): memories blue, VDD_MSG cells tan in the fence, always-on cells grey, M7 bands pale blue](runs/final_layout.png)
 
-**Status: release 1.3 (commit aaf3ac6) is signed off and current.** RTL
-frozen at 2e3afaf, with one change after freeze (ae6ed4a, the
-`m_axis_tlast` reset, from the four-state simulation); testbench unchanged
-since aa9fffe. The release run (run 27, runs/run_27.rst) was one `make
-signoff` from a clean checkout of aaf3ac6 with an empty build folder: the
-flow to GDS with the ECO and the router's check after it, the views with
-their read-back, every project script with its fault, and `signoff run` on
-every group, mode and corner. Its `signoff run` ended "SIGNOFF PASS
-nuthatch_mad: 29 passed", and `make signoff` ended "signoff: 25 passed, 1 failed", the
-failure being `hold-buffers` on its shift-path bar, which signoff/pending
-lists. `signoff run --release` on the same build ended "SIGNOFF PASS nuthatch_mad: 29 passed",
-and a `signoff run --record` on that build ("SIGNOFF PASS nuthatch_mad: 28 passed", the record check itself not applicable) wrote
-runs/signoff.csv. The figures in the table below come from run 27 (commit
-aaf3ac6) unless a row names another run.
+**Status: release 1.3.1 (commit 654913a) is signed off and current.** RTL
+frozen at 2e3afaf, with two changes after freeze: ae6ed4a (the
+`m_axis_tlast` reset, from the four-state simulation) and the memory
+wrappers' enable check (4dfb4c1, b45f207 and 654913a), which takes the
+owning unit's reset on a port. Synthesis maps the top level differently with
+that port, 76,379 cells against 75,859, and the two netlists were proven
+equivalent register by register (runs/run_29.rst). 654913a changes the check
+alone, outside synthesis, and synthesizes to the same netlist as b45f207. The testbench is unchanged since
+aa9fffe; tb/memory is new. The release run (run 29, runs/run_29.rst) built
+the layout with `make flow-final` from a clean checkout of b45f207 with an
+empty build folder, and ran `make signoff` on that build from 184cfa5, whose
+flow stages have the same inputs, so no stage was redone. Its `signoff run`
+failed only the record check, on a wire length 2.2% from release 1.3's. A
+`signoff run --record` on the build then ended "SIGNOFF PASS nuthatch_mad:
+28 passed" and wrote runs/signoff.csv, and `signoff run --release` from
+654913a ended "SIGNOFF PASS nuthatch_mad: 29 passed". `make signoff` ended "signoff: 25 passed, 3
+failed": `signoff-full` on that record check, and `grid-model` and
+`hold-buffers` on bars that signoff/pending lists. The grid model and its
+fault were run again on the build with the model of 30f04d6.
+The figures in the table below come from run 29 unless a row names another
+run.
 
-Release 1.3 keeps the RTL, outline, memories, power grid, bumps and limits
-of release 1.2 and changes the flow and the documents (doc/release.rst). It
-moves hold repair ahead of routing: delay stages on the early branches of
-the `core_clk` tree and registers on branch nets moved onto leaf nets, a
-fine last stage for the `reg_clk` balance and no flow-only latency, scan
-chains stitched again on the built tree, layer resistance and capacitance
-fitted to the extraction, and a 13 ps hold margin at global route
-(doc/plan.rst, "Clock skew", "Clock-wire estimate", "Signal-wire
-estimate"). The ECO after routing swaps cells to SLVT until setup has 52 ps
-on its own extraction, buffers hold below 12 ps and routes only the nets
-that it changes ("Setup after routing", "Hold after the ECO's route").
-Against release 1.2 (run 19, cdd5057; its figures in parentheses) it has
-setup +52.3 ps at SS (+49.0), hold +18.7, +17.7 and +10.8 ps at SS, TT and
-FF (+24.3, +15.1, +8.9), 1,322 hold-repair cells (2,206), an ECO of 142
-cells and 211 nets (882 cells, 1,905 nets), `core_clk` registers within
-44.7 ps at SS (52.5), 11,138 um2 (11,205) and 113.95 mW (114.1).
+Release 1.3.1 is release 1.3 with its UPF, grid model and memory-wrapper
+assertion corrected and the layout built again (doc/release.rst). The UPF
+isolates the 173 data and handshake outputs of `u_msg` on the isolation
+register (`u_power/iso_n`, active low) and its four scan outputs on
+`pwr_iso_en`, and the views' UPF adds the 932 fence cells outside `u_msg` to
+`PD_MSG`. The grid model loads each instance with the sign-off's measured
+power. The wrappers' assertion fires on an unknown enable from the edge
+after the first reset. Against release 1.3 (run 27, aaf3ac6; its figures in
+parentheses) run 29 has setup +52.2 ps at SS (+52.3), hold +31.0, +19.0 and
++9.0 ps at SS, TT and FF (+18.7, +17.7, +10.8), `core_clk` registers within
+34.8 ps at SS (44.7), 1,149 hold-repair cells (1,322), an ECO of 175 cells
+and 231 nets (142 and 211), 11,115 um2 (11,138), 113.71 mW (113.95) and an
+SLVT share of 3.49% (6.01%).
 
-It misses three of its own targets, listed under Open: the `core_clk`
-spread of 35 ps, 300 hold-repair cells on scan shift paths, and no marker
-from the router's check after the ECO's one route. Against run 19
-(cdd5057), run 27 (aaf3ac6) has hold at SS (+18.7 against +24.3 ps), the SLVT share (6.01 against 5.79%), register clock slew
-(19.8 against 18.5 ps at TT), data slew (277.7 against 269.4 ps at SS) and
-VDD_MSG's static drop (2.10 against 2.09%) moved the wrong way inside their
-limits (doc/release.rst gives why). Hold at SS and TT stays below release
-1.1's (+32.4 and +20.2 ps in run 12, aa9fffe), which repaired to 15 ps on pessimistic
-estimates.
+It misses three targets, listed under Open: the grid model's 3% at 1.25
+times the measured peak on VDD_MSG and VSS, 300 hold-repair cells on scan
+shift paths (510), and no marker from the router's check after the ECO's
+one route. Against release 1.2 (run 19, cdd5057), VDD's static drop (1.76
+against 1.70%) and data slew (275.9 against 269.4 ps at SS) stay worse,
+inside their limits, and hold at FF keeps release 1.2's margin by 0.1 ps
+(+9.0 against +8.9 ps). Against release 1.3, hold at FF, the worst
+clock-tree pin (77.7 against 67.3 ps), port skew at FF (22.2 against 21.4
+ps), VDD's static drop (1.76 against 1.67%), the clock network's power
+(10.02 against 9.91 mW) and the shift-path hold cells (510 against 470)
+moved the wrong way (doc/release.rst).
 
-Release 1.2 (commit cdd5057, run 19, runs/run_19.rst) and release 1.1
-(commit aa9fffe, run 12, runs/release_1_1.rst) stay buildable from their
-commits: check one out, link `build/` to an empty folder and run `make
-signoff`.
+Release 1.3 (commit aaf3ac6, run 27, runs/run_27.rst), release 1.2 (commit
+cdd5057, run 19, runs/run_19.rst) and release 1.1 (commit aa9fffe, run 12,
+runs/release_1_1.rst) stay buildable from their commits: check one out, link
+`build/` to an empty folder and run `make signoff`.
 
 ## Targets
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Setup, every mode, SS | 0 ps; at least release 1.2's +49.0 ps | +52.3 ps in `func` and `msg_off`, +3,499 ps in `scan_shift` | release run (run 27), `signoff` slack | aaf3ac6 |
-| Hold, every mode and corner | 0 ps; at FF at least release 1.2's +8.9 ps | +18.7 ps at SS, +17.7 at TT, +10.8 at FF; at FF the port path `s_axis_tdata[13]` to `u_ingress.beat_data[13]` in every mode | release run (run 27), `signoff` slack | aaf3ac6 |
-| Hold-repair cells (release 1.3) | 1,500 cells, 109.35 um2, 24.0 ns at FF; 300 on scan shift paths; none within 50 ps of setup at SS | 1,322 cells, 96.37 um2, 20.3 ns; **470 on scan shift paths (missed, signoff/pending)**; none near setup | release run (run 27), `make hold-buffers` | aaf3ac6 |
-| ECO after routing (release 1.3) | 200 cells, 500 nets; no marker from the router's check after its one route | 142 cells (46 setup swaps, 1 slew swap, 94 buffers, 1 taken out), 211 nets; **4 markers at one spot, cleared by one more round (missed)** | release run (run 27), flow/eco.tcl and flow/eco_check.tcl logs | aaf3ac6 |
-| `core_clk` register spread at SS | 35 ps (doc/plan.rst, "Clock skew") | **44.7 ps, 360.6 to 405.3 ps (missed, signoff/pending)**; 39.1 ps from the 1st to the 99th percentile | release run (run 27), `scripts/insertion_delay.tcl` | aaf3ac6 |
-| Port-register skew | 45.8 ps (release 1.2 on) | 27.6, 22.0 and 21.4 ps at SS, TT and FF | release run (run 27), `signoff` clocks | aaf3ac6 |
-| Clock slew at the registers | 60 ps at TT | 19.8 ps | release run (run 27), `signoff` clocks | aaf3ac6 |
-| Clock-tree pins | the SDC's clock-path limit, 83 ps, at SS in every mode | every pin within it at every corner and mode; worst 67.3 ps at SS (`clkbuf_leaf_180_core_clk_regs/A`) | release run (run 27), `make clock-slew` | aaf3ac6 |
-| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 277.7 ps at SS against 320 ps | release run (run 27), `signoff` electrical | aaf3ac6 |
-| `core_clk` and `reg_clk` balance | balanced; no flow-only latency while the fitted estimate reads within 10 ps of the extraction | mean register arrival at SS 377.7 and 388.9 ps, extracted; the fitted clock wires read `reg_clk` 1.8 ps after `core_clk`, the extraction 11.1 ps (9.3 ps to match), so the flow carries no latency | release run (run 27), `make estimate-correlation` | aaf3ac6 |
-| Occasion cycles, full workload | at most 491,520 | 340,782 | release run (run 27), `signoff` bench, run `workload` | aaf3ac6 |
-| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | release run (run 27), `make residual-latency` on the RTL, in `make signoff` | aaf3ac6 |
-| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.67%, VDD_MSG 2.10%, VSS 2.15% | release run (run 27), `signoff` ir | aaf3ac6 |
-| IR grid model with the bumps | 3% at 1.25 times the budget | VDD 2.76%, VDD_MSG 2.70%, VSS 2.80% | release run (run 27), `make grid-model` on the release run's placement | aaf3ac6 |
-| SLVT share | at most 32% of cells | 6.01% (4,934 of 82,123) | release run (run 27), `make slvt-share` on the final database | aaf3ac6 |
-| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | release run (run 27), `make floorplan-final`, `signoff` goals | aaf3ac6 |
-| Utilization | 53% | 51.6% of 43,768 um2 (cells and macros, fill left out) | release run (run 27), `signoff` figures | aaf3ac6 |
-| Global-route overflow | 0 | 0 | release run (run 27) | aaf3ac6 |
-| Routing rules | 0 violations | 0 | release run (run 27), `signoff` routing | aaf3ac6 |
-| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | release run (run 27) | aaf3ac6 |
-| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | release run (run 27) | aaf3ac6 |
-| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | release run (run 27), `make scan-sim` on the final netlist | aaf3ac6 |
-| Four-state reset | no control output unknown | passes | release run (run 27), `make fourstate-sim` on the final netlist | aaf3ac6 |
-| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | release run (run 27), `make powerdown-sim` on the final netlist | aaf3ac6 |
-| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | release run (run 27), `make domain-final` | aaf3ac6 |
-| Floorplan and scan rules on the routed database | all | 11 of 11 | release run (run 27), `make floorplan-final` | aaf3ac6 |
-| Coverage, lines and branches | 90% | 99.4% and 98.1% | release run (run 27), `signoff` coverage | aaf3ac6 |
-| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the eight survivors are proved equivalent in formal/, and the sign-off counts a hung mutant run as caught, see doc/verification.rst) | release run (run 27), `signoff` mutants | aaf3ac6 |
+| Setup, every mode, SS | 0 ps; at least release 1.2's +49.0 ps | +52.2 ps in `func` and `msg_off`, +3,490 ps in `scan_shift` | release run (run 29), `signoff` slack | 184cfa5 |
+| Hold, every mode and corner | 0 ps; at FF at least release 1.2's +8.9 ps | +31.0 ps at SS, +19.0 at TT, +9.0 at FF; at FF the port path `s_axis_tdata[30]` to `u_ingress.beat_data[30]` in `func` and `msg_off` | release run (run 29), `signoff` slack | 184cfa5 |
+| Hold-repair cells (release 1.3) | 1,500 cells, 109.35 um2, 24.0 ns at FF; 300 on scan shift paths; none within 50 ps of setup at SS | 1,149 cells, 83.76 um2, 18.1 ns; **510 on scan shift paths (missed, signoff/pending)**; none near setup | release run (run 29), `make hold-buffers` | 184cfa5 |
+| ECO after routing (release 1.3) | 200 cells, 500 nets; no marker from the router's check after its one route | 175 cells (61 setup swaps, 1 slew swap, 112 buffers, 1 taken out), 231 nets; **9 markers at four spots, cleared by two more rounds (missed)** | release run (run 29), flow/eco.tcl and flow/eco_check.tcl logs | b45f207 |
+| `core_clk` register spread at SS | 35 ps (doc/plan.rst, "Clock skew") | 34.8 ps, 358.4 to 393.2 ps; 24.4 ps from the 1st to the 99th percentile | release run (run 29), `scripts/insertion_delay.tcl` | 184cfa5 |
+| Port-register skew | 45.8 ps (release 1.2 on) | 19.9, 18.2 and 22.2 ps at SS, TT and FF | release run (run 29), `signoff` clocks | 184cfa5 |
+| Clock slew at the registers | 60 ps at TT | 18.1 ps | release run (run 29), `signoff` clocks | 184cfa5 |
+| Clock-tree pins | the SDC's clock-path limit, 83 ps, at SS in every mode | every pin within it at every corner and mode; worst 77.7 ps at SS (`clkbuf_5_11_0_core_clk_regs_split1/A`) | release run (run 29), `make clock-slew` | 184cfa5 |
+| Slew, capacitance, fanout and port buffers | Liberty, SDC, a buffer at each port | met; worst data slew 275.9 ps at SS against 320 ps | release run (run 29), `signoff` electrical | 184cfa5 |
+| `core_clk` and `reg_clk` balance | balanced; no flow-only latency while the fitted estimate reads within 10 ps of the extraction | mean register arrival at SS 373.3 and 387.6 ps, extracted; the fitted clock wires read `reg_clk` 4.7 ps after `core_clk`, the extraction 14.4 ps (9.7 ps to match), so the flow carries no latency | release run (run 29), `make estimate-correlation` | 184cfa5 |
+| Occasion cycles, full workload | at most 491,520 | 340,782 | release run (run 29), `signoff` bench, run `workload` | 184cfa5 |
+| Residual read to updated write | at most 7 cycles | 6 (12,288 updates) | release run (run 29), `make residual-latency` on the RTL, in `make signoff` | 184cfa5 |
+| Static IR drop, VDD and VDD_MSG | 2.4% at the peak workload | VDD 1.76%, VDD_MSG 2.04%, VSS 2.15% | release run (run 29), `signoff` ir | 184cfa5 |
+| IR grid model with the bumps | 3% at 1.25 times the measured peak | VDD 2.72%, **VDD_MSG 3.50%, VSS 3.70% (missed, signoff/pending)** | release run (run 29), `make grid-model` on the final database with the sign-off's power of each instance | 30f04d6 |
+| UPF of both domains | two isolation strategies, each on the signal that its clamps take; every fence cell in `PD_MSG` | 173 clamps on `u_power/iso_n`, 4 on `pwr_iso_en`; 22,653 fence cells, 932 of them listed beside `u_msg` | release run (run 29), `make views-read` | 184cfa5 |
+| Memory wrappers' enable check | fires on an unknown enable, or a read with a write, after the first reset | fires once for each in a four-state run of each wrapper; the release 1.3 form misses the unknown enable | release run (run 29), `make memory-check` | 184cfa5 |
+| SLVT share | at most 32% of cells | 3.49% (2,848 of 81,700) | release run (run 29), `make slvt-share` on the final database | 184cfa5 |
+| Outline | 1.5:1, at most 45,640 um2 | die 261.63 x 174.42 um, 1.5000:1, 45,634 um2 | release run (run 29), `make floorplan-final`, `signoff` goals | 184cfa5 |
+| Utilization | 53% | 51.6% of 43,768 um2 (cells and macros, fill left out) | release run (run 29), `signoff` figures | 184cfa5 |
+| Global-route overflow | 0 | 0 | release run (run 29) | b45f207 |
+| Routing rules | 0 violations | 0 | release run (run 29), `signoff` routing | 184cfa5 |
+| DRC and LVS | no error beyond a stock block's | `signoff` drc and lvs pass | release run (run 29) | 184cfa5 |
+| Equivalence, RTL match and gate-level bench | proved, every run passes | `signoff` equiv, rtl and gatesim pass (22 of 22 gate-level runs) | release run (run 29) | 184cfa5 |
+| Scan shift, every chain | every bit | 16 chains (11 x 665, 214, 4 x 669 or 670), 0 wrong | release run (run 29), `make scan-sim` on the final netlist | 184cfa5 |
+| Four-state reset | no control output unknown | passes | release run (run 29), `make fourstate-sim` on the final netlist | 184cfa5 |
+| Power-down | every always-on flop and output known, reports match | VDD_MSG off: passes (20,151 cycles, 5 of 5 report beats match); the control run passes (21,891 cycles, 17 of 17 beats) | release run (run 29), `make powerdown-sim` on the final netlist | 184cfa5 |
+| Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | release run (run 29), `make domain-final` | 184cfa5 |
+| Floorplan and scan rules on the routed database | all | 11 of 11 | release run (run 29), `make floorplan-final` | 184cfa5 |
+| Coverage, lines and branches | 90% | 99.4% and 98.1% | release run (run 29), `signoff` coverage | 184cfa5 |
+| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst). The eight survivors are proved equivalent in formal/; on 654913a's RTL every proof passed again, and every fault run but those of 96 failed as it must, 96's not yet run | release run (run 29), `signoff` mutants | 184cfa5 |
 
 The `signoff` figures come from the `signoff run` inside the `make signoff`
-of release 1.3's release run (run 27, aaf3ac6, build/signoff/full), and the
-`signoff run --release` on the same build gave the same verdict. Power at
-the peak-workload window is 113.95 mW, 9.91 mW of it in the clock network
-(fakeram power is an estimate). runs/signoff.csv holds these figures,
-written by a `signoff run --record` on run 27's build.
+of release 1.3.1's release run (run 29, 184cfa5, build/signoff/full). Power at
+the peak-workload window is 113.71 mW, 10.02 mW of it in the clock network
+and 79.9 mW in the memories (fakeram power is an estimate). runs/signoff.csv
+holds these figures, written by a `signoff run --record` on run 29's build.
 
 ## Documents
 
@@ -107,7 +114,7 @@ written by a `signoff run --record` on run 27's build.
 | doc/design_review.rst | Faults found in the plan, their fixes and the tests that cover them |
 | doc/verification.rst | Model, cases, testbench runs, coverage and mutants |
 | doc/integration.rst | Notes for chip integration: outline, bands, bumps, placement of the four instances, power sequence, clocks, budgets, scan and the hand-off views |
-| doc/release.rst | Release 1.3: commit, views, figures against release 1.2 and known issues |
+| doc/release.rst | Release 1.3.1: commit, views, figures against release 1.3 and known issues |
 | runs/ | Table of runs and records of the runs that decided something |
 
 ## Build and test
@@ -121,7 +128,7 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: model checks, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with its checks, the clamp rule and its fault, and the early sign-off run. Ends with `ci: N passed, N failed` |
+| `make ci` | The test command: model checks, the memory wrappers' check and its fault, `signoff` lock, design, bench, coverage and mutants, the flow through global placement with its checks, the clamp rule and its fault, and the early sign-off run. Ends with `ci: N passed, N failed` |
 | `make bench` | The 11 testbench runs in Verilator |
 | `make model-test` | Hand-computed model checks and the model against every case |
 | `make cases` | Regenerates tests/cases |
@@ -129,68 +136,75 @@ sign-off. The ASAP7 kit comes from the flow's platform folder.
 | `make flow-report` | Placed timing, congestion, utilization and a picture of the placement |
 | `make layout-picture` | The picture above, drawn from the final database into runs/final_layout.png |
 | `make flow-final` | The flow to the final database and GDS, stage by stage on content stamps. The ECO stage (flow/eco.tcl) swaps flavours for setup and slew, adds hold buffers in every mode and routes only the changed nets, and the router's checker then runs over those nets in rounds that route the nets at each marker again (flow/eco_check.tcl); `MAD_ECO=0` runs the swap-only ECO of release 1.0 |
-| `make signoff` | The flow to GDS on 12 threads (`SIGNOFF_FLOW_THREADS`; results repeat only at a fixed count), then the views with their checks, the project's scripts with their faults and `signoff run` in seven parallel groups, and after `signoff run` the clock-slew and hold-buffer checks with their faults, the estimate correlation and the read-back of the views. Ends with `signoff: N passed, N failed`. 3 hours 24 minutes on a 15-core machine in run 27 |
+| `make signoff` | The flow to GDS on 12 threads (`SIGNOFF_FLOW_THREADS`; results repeat only at a fixed count), then the views with their checks, the project's scripts with their faults and `signoff run` in seven parallel groups, and after `signoff run` the grid model, the clock-slew and hold-buffer checks with their faults, the estimate correlation and the read-back of the views. Ends with `signoff: N passed, N failed`. On a 15-core machine the flow took 2 hours 32 minutes and the rest 1 hour 6 minutes in run 29 |
+| `make memory-check`, `make memory-check-fault` | A four-state Icarus run of both memory wrappers: no firing before reset or in traffic, one on an unknown enable and one on a read with a write. The fault runs the release 1.3 form of the check and must miss the unknown enable |
+| `make grid-model`, `make grid-model-fault` | The static drop of VDD, VDD_MSG and VSS at 1.25 times the power that the sign-off measured for each instance, on the final database; fails above 3%. The fault thins M8 and M9 and drops the VDD_MSG bumps |
 | `make clock-slew`, `make clock-slew-fault` | Every pin of the clock network against the SDC's 83 ps clock-path limit on the sign-off extraction, at each corner and mode; fails where a pin is over. The fault weakens one leaf buffer and must fail |
 | `make hold-buffers`, `make hold-buffers-fault` | Every cell that hold repair added, by master with area and delay at FF, and its census by clock pair, kind of path, side of the fence and the slack it would leave; fails above release 1.3's bars (1,500 cells, 300 of them on scan shift paths, area and summed delay at FF falling with the count from release 1.2), or on a cell within 50 ps of setup at SS. The fault swaps a quarter of the cells to delay cells and must fail on summed delay |
 | `make estimate-correlation` | Clock arrivals, wire capacitance and wire delay of the placement and global-route estimates against the extraction, and the clock-wire setting fitted to it, checked on the database after the tree |
 | `make views` | The hand-off views from the routed database into build/views (doc/integration.rst, "Hand-off views") |
-| `make views-check`, `make views-read` | The views read back: the abstract and GDS against the M7 bands, the bumps and the outline; the Liberty models against the block's own timing, the netlist, SPEF and mode SDCs in OpenSTA, and the UPF against the clamp rule. `views-check-fault` and `views-read-fault` show each check failing on bad views |
+| `make views-check`, `make views-read` | The views read back: the abstract and GDS against the M7 bands, the bumps and the outline; the Liberty models against the block's own timing, the netlist, SPEF and mode SDCs in OpenSTA, and the UPF against the database (its two isolation strategies on the clamps' own enables, and every fence cell in `PD_MSG`). `views-check-fault` and `views-read-fault` show each check failing on bad views |
 
 ## Open
 
-signoff/pending lists the two targets of release 1.3 that three attempts
-have missed, each with its best figure and its cause (`hold-buffers` and
-`core-clk-skew`). These points remain:
+signoff/pending lists the targets that attempts have missed, each with its
+best figure and its cause (`hold-buffers` and `grid-model`). These points
+remain:
 
-* `core_clk` registers: 44.7 ps apart at SS in run 27 (aaf3ac6), 39.1 ps
-  between the 1st and 99th percentiles, against the 35 ps target
-  (doc/plan.rst, "Clock skew"); 46.1 ps in run 21 (e3d9670), 61.2 ps in run
-  24 (a9316b3) and 52.5 ps in release 1.2 (run 19, cdd5057). The late end is the branch under
-  `clkbuf_5_10_0`, the ingress port registers at the west edge, late by
-  about 6 ps at that buffer's output against its siblings on run 24's
-  tree and by more on the long nets below it; the delay stages only delay
-  early branches, and no step speeds up a late one. On the placement
-  estimate a larger tap driver took 3.4 ps off it (run 24's tree,
-  a9316b3), and moving its tap `clkbuf_6_21__f` among its leaves or the
-  memories' clock buffers off its parent net took no more than 3 ps (run
-  27's tree, aaf3ac6; doc/plan.rst).
-* Hold-repair cells on scan shift paths: 470 in run 27 (aaf3ac6) against
-  300; 452 in run 24 (a9316b3), 508 in run 21 (e3d9670), and 350 at global
-  route with no re-stitch headroom (run 28, a36db14's flow, not routed,
-  12% more chain wire). Nearly all come from the repair at global route,
-  whose 13 ps margin lies inside a shift link's own hold slack
-  (runs/run_28.rst). `make hold-buffers` fails on that bar.
-* The router's checker confirmed four end-of-line markers at one spot on M4
-  after the ECO's route in run 27 (aaf3ac6), on `re_wr_data[30]`, routed
-  again for two memory-input buffers that the 2 ps allowance for the ECO's
-  route added, against a held net; the router had not counted them, and one
-  more round cleared them. Runs 24
-  (a9316b3) and 26 (374f812 on run 24's database) had none. Routing plain
-  the held nets near the changes (run 24's second ECO, 0b2cf62) gave 34
-  confirmed markers and cost hold, and a route with every kept net plain
-  (run 22, cut-down ECO sessions on run 19's database of cdd5057,
-  runs/eco_plain_route.rst) stalled at 96 violations, so neither is in the
-  flow.
-* The SLVT share is 6.01% in run 27 (aaf3ac6) against 5.79% in release
-  1.2 (run 19, cdd5057): the layout brings 4,887 SLVT cells into the ECO
-  (run 19: 4,801), and the ECO's swaps to its 52 ps setup target add 47.
-  The repair after the tree made 4,619 flavour swaps against 3,725 in run
-  19;
-  which paths took them was not traced.
-* Register clock slew at TT (19.8 against 18.5 ps) and data slew at SS
-  (277.7 against 269.4 ps) rose in run 27 (aaf3ac6) against release 1.2
-  (run 19, cdd5057),
-  both in VDD_MSG, inside their limits; neither was traced.
-* `reg_clk` lies 11.2 ps after `core_clk`'s mean at SS in run 27 (aaf3ac6),
-  where the balance read -0.1 ps on its estimate and the fitted clock wires
-  1.8 ps. That is inside the 10 ps within which the flow carries no latency
-  of its own, and the views carry the extracted insertion delays.
+* The grid model reads VDD 2.72%, VDD_MSG 3.50% and VSS 3.70% at 1.25 times
+  run 29's measured peak (30f04d6's model on run 29's build), against 3%,
+  while the sign-off's `ir` check reads 1.76, 2.04 and 2.15% at the peak
+  against 2.4%. Two attempts on the model's own inputs missed (M8 and M9 as
+  M7: 3.79% and 4.05% on VDD_MSG and VSS; from the extraction rules: 3.50%
+  and 3.70%), not the three that signoff/pending asks for, because the grid
+  has nothing left to add where the model's drop lies: the M8 and M9 straps
+  are at the deck's widest on every track, and the bumps are the chip's.
+  Cell by cell the model reads 1.15 to 1.61 times the sign-off's drop on
+  VDD_MSG, growing with the distance from the bumps; the kit gives no
+  resistance for M8 and M9 (doc/plan.rst, "Power grid").
+* Hold-repair cells on scan shift paths: 510 in run 29 against 300; 470 in
+  run 27 (aaf3ac6), 452 in run 24 (a9316b3), 508 in run 21 (e3d9670), and
+  350 at global route with no re-stitch headroom (run 28, a36db14's flow,
+  not routed, 12% more chain wire). Nearly all come from the repair at
+  global route, whose 13 ps margin lies inside a shift link's own hold slack
+  (runs/run_28.rst). In run 29 that repair put in 676 buffers for 689
+  endpoints under its margin, against 318 for 673 in run 27; why was not
+  traced. `make hold-buffers` fails on that bar.
+* The router's checker confirmed nine markers at four spots after the ECO's
+  route in run 29 (b45f207's layout), two of them on held nets that the ECO
+  routed again at the pins of new cells; two more rounds cleared them. Run
+  27 (aaf3ac6) had four at one spot, runs 24 (a9316b3) and 26 (374f812 on
+  run 24's database) none. Routing plain the held nets near the changes
+  (run 24's second ECO, 0b2cf62) gave 34 confirmed markers and cost hold,
+  and a route with every kept net plain (run 22, cut-down ECO sessions on
+  run 19's database of cdd5057, runs/eco_plain_route.rst) stalled at 96
+  violations, so neither is in the flow.
+* The copies of the wrappers and of `mad_msg` in formal/ carry the
+  wrappers' reset port, and `m95_collide` reads the wrapper's own check
+  with SYNTHESIS undefined. On 654913a's RTL the proofs of all eight
+  survivors passed, and the fault runs of all but mutant 96 failed as they
+  must; those of 96 had not finished at this commit.
+* Hold at FF is +9.0 ps in run 29, 0.1 ps above release 1.2's +8.9 ps, on
+  the ingress port path `s_axis_tdata[30]`; the ECO buffers hold below 12 ps
+  only.
+* The `core_clk` spread met its 35 ps in run 29 by 0.2 ps (34.8 ps), on the
+  tree that the flow of release 1.3 built from the new netlist. Run 27 read
+  44.7 ps with the same flow; the late branch of runs 24 and 27 (the ingress
+  port registers under `clkbuf_5_10_0`) was not studied again, and no step
+  of the flow speeds up a late branch.
+* `reg_clk` lies 14.3 ps after `core_clk`'s mean at SS in run 29, where the
+  balance read -4.8 ps on its estimate and the fitted clock wires 4.7 ps.
+  That is inside the 10 ps within which the flow carries no latency of its
+  own (9.7 ps to match), and the views carry the extracted insertion delays.
+* The worst clock-tree pin at SS rose to 77.7 ps in run 29 (67.3 ps in run
+  27), inside the 83 ps limit, and data slew stays above release 1.2's
+  (275.9 against 269.4 ps at SS); neither was traced.
 * The global-route estimate reads the worst setup paths up to 38 ps too
   well, from the launch clock of the RE read and lane stream registers and
   their bus loads, while it is pessimistic at the median (run 25:
   scripts/eco_census.tcl on run 23's database, which the flow of 8b0370f
   built, runs/run_25.rst). The ECO takes those paths to 52 ps on its
-  extraction with SLVT swaps (46 in run 27, aaf3ac6).
+  extraction with SLVT swaps (61 in run 29).
 * The tree keeps the tree builder's 989 dummy loads (117.4 um2 in run 19,
   cdd5057, `scripts/clock_cells.tcl`). Built without them on run 19's
   placement (run 20, the flow of d861a54 with the tree builder's
@@ -198,30 +212,3 @@ have missed, each with its best figure and its cause (`hold-buffers` and
   246.2 um2 and the hold buffers before routing from 557 to 544, with setup
   +40.1 ps on the global-route estimate after a second repair; that tree
   has not been routed or signed off.
-* The ECO runs after routing, on a fully wired database. `repair_timing`
-  there crashes in OpenROAD's global router unless an incremental global
-  route is open, and the timer aborts when `scan_shift` is read with another
-  mode, so the stage times each mode in a session of its own and bounds the
-  ports against both clocks (runs/eco_crash/README.rst). It times SS and FF;
-  TT is read at sign-off only.
-* The fence's cells fill 24.3% of its free area against 40.7% outside it
-  (run 27, aaf3ac6, `make floorplan-final`).
-  doc/plan.rst gives the reasons for its size; a smaller fence has not been
-  tried.
-* The sign-off still counts eight mutants of its draw as survivors, since
-  its own proof covers the whole block for about a minute. All eight are
-  proved equivalent in formal/ (`make mutant-proofs`, each proof with fault
-  runs that end in counterexamples). The proofs start every register at
-  zero, and those of 95, 96 and 100 rest on block rules proved in parts,
-  each part assuming only rules that other parts prove
-  (doc/verification.rst).
-* Figures for the memories rest on fakeram views with a typical corner only,
-  so their timing and power are estimates. The Liberty views carry neither
-  the memories' 10% derate nor the block's 5%.
-* The Liberty views are written by `write_timing_model`, which builds output
-  arcs from the latest path only. The early models are derived from them by
-  shifting those arcs (doc/integration.rst); their tables keep the late
-  path's input slew. The files are not byte-for-byte repeatable, since the
-  order of some timing groups changes between sessions.
-* The power-down fault run names no net after "the first of them" in its
-  failure message.
