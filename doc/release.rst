@@ -208,8 +208,8 @@ Known issues
   proved equivalent in formal/, the proofs of 95, 96 and 100 on block rules
   that are proved in parts (the verification note, "Coverage and mutants").
   On 654913a's RTL every proof passed again, and the fault runs of all but
-  mutant 96 failed as they must; those of 96 had not finished at this
-  commit.
+  mutant 96 failed as they must; those of 96 were stopped unfinished
+  (runs/run_29.rst).
 * The power-down fault run names no net after "the first of them" in its
   failure message.
 

@@ -264,8 +264,11 @@ against 0 and 1 with ``===``; on it::
 
 and the proofs of mutants 2, 95 and 100 passed with every fault run failing
 as it must (732 s). Those of 93, 11, 28, 97 and 96 passed as well, with the
-fault runs of 93, 11, 28 and 97 failing as they must; the fault runs of 96
-had not finished when this record was written.
+fault runs of 93, 11, 28 and 97 failing as they must. The fault runs of 96
+did not finish: the first, the bounded run of ``m96_writes_fault``, had
+reached step 151 when the 45-minute limit set for that job stopped it, on a
+machine that was also running the release check and CI, and the others of
+96 did not start.
 
 What failed or went unchecked
 -----------------------------

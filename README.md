@@ -97,7 +97,7 @@ runs/release_1_1.rst) stay buildable from their commits: check one out, link
 | Clamp rule after routing | no unclamped net | 177 nets leave VDD_MSG, 0 unclamped | release run (run 29), `make domain-final` | 184cfa5 |
 | Floorplan and scan rules on the routed database | all | 11 of 11 | release run (run 29), `make floorplan-final` | 184cfa5 |
 | Coverage, lines and branches | 90% | 99.4% and 98.1% | release run (run 29), `signoff` coverage | 184cfa5 |
-| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst). The eight survivors are proved equivalent in formal/; on 654913a's RTL every proof passed again, and every fault run but those of 96 failed as it must, 96's not yet run | release run (run 29), `signoff` mutants | 184cfa5 |
+| Mutants, all and control | 85% and 70% | 90.0% and 75% (27 of 30 and 15 of 20; the sign-off counts a hung mutant run as caught, see doc/verification.rst). The eight survivors are proved equivalent in formal/; on 654913a's RTL every proof passed again, and every fault run but those of 96 failed as it must; 96's fault runs were stopped unfinished (runs/run_29.rst) | release run (run 29), `signoff` mutants | 184cfa5 |
 
 The `signoff` figures come from the `signoff run` inside the `make signoff`
 of release 1.3.1's release run (run 29, 184cfa5, build/signoff/full). Power at
@@ -183,7 +183,8 @@ remain:
   wrappers' reset port, and `m95_collide` reads the wrapper's own check
   with SYNTHESIS undefined. On 654913a's RTL the proofs of all eight
   survivors passed, and the fault runs of all but mutant 96 failed as they
-  must; those of 96 had not finished at this commit.
+  must. The fault runs of 96 were stopped unfinished by a 45-minute limit,
+  in the bounded run of `m96_writes_fault` (runs/run_29.rst).
 * Hold at FF is +9.0 ps in run 29, 0.1 ps above release 1.2's +8.9 ps, on
   the ingress port path `s_axis_tdata[30]`; the ECO buffers hold below 12 ps
   only.
