@@ -1271,7 +1271,7 @@ every cell and memory. Its inputs are:
 At 1.25 times the load the bar is 3%, the same as 2.4% at the peak. The model
 exits non-zero above it. ``make grid-model`` runs it on the final database
 after the sign-off, and ``make grid-model-fault`` shows it failing on M8 and M9 at a tenth of
-their width (16.4% on VDD) and refusing to run without the VDD_MSG bumps. It
+their width (10.4% on VDD in run 29) and refusing to run without the VDD_MSG bumps. It
 also refuses a placement of another floorplan. Its straps were compared track
 by track with the grids that pdngen and pdn_post.tcl built on both placements
 below, and all agree.
