@@ -41,7 +41,7 @@ register (`u_power/iso_n`, active low) and its four scan outputs on
 `PD_MSG`. The grid model loads each instance with the sign-off's measured
 power. The wrappers' assertion fires on an unknown enable from the edge
 after the first reset. Against release 1.3 (run 27, aaf3ac6; its figures in
-parentheses) run 29 has setup +52.2 ps at SS (+52.3), hold +31.0, +19.0 and
+parentheses) run 29 (b45f207's layout, checked from 184cfa5) has setup +52.2 ps at SS (+52.3), hold +31.0, +19.0 and
 +9.0 ps at SS, TT and FF (+18.7, +17.7, +10.8), `core_clk` registers within
 34.8 ps at SS (44.7), 1,149 hold-repair cells (1,322), an ECO of 175 cells
 and 231 nets (142 and 211), 11,115 um2 (11,138), 113.71 mW (113.95) and an
@@ -103,7 +103,8 @@ The `signoff` figures come from the `signoff run` inside the `make signoff`
 of release 1.3.1's release run (run 29, 184cfa5, build/signoff/full). Power at
 the peak-workload window is 113.71 mW, 10.02 mW of it in the clock network
 and 79.9 mW in the memories (fakeram power is an estimate). runs/signoff.csv
-holds these figures, written by a `signoff run --record` on run 29's build.
+holds these figures, written by a `signoff run --record` on run 29's build
+from 184cfa5.
 
 ## Documents
 
@@ -162,13 +163,13 @@ remain:
   Cell by cell the model reads 1.15 to 1.61 times the sign-off's drop on
   VDD_MSG, growing with the distance from the bumps; the kit gives no
   resistance for M8 and M9 (doc/plan.rst, "Power grid").
-* Hold-repair cells on scan shift paths: 510 in run 29 against 300; 470 in
+* Hold-repair cells on scan shift paths: 510 in run 29 (184cfa5) against 300; 470 in
   run 27 (aaf3ac6), 452 in run 24 (a9316b3), 508 in run 21 (e3d9670), and
   350 at global route with no re-stitch headroom (run 28, a36db14's flow,
   not routed, 12% more chain wire). Nearly all come from the repair at
   global route, whose 13 ps margin lies inside a shift link's own hold slack
-  (runs/run_28.rst). In run 29 that repair put in 676 buffers for 689
-  endpoints under its margin, against 318 for 673 in run 27; why was not
+  (runs/run_28.rst). In run 29 (b45f207) that repair put in 676 buffers for 689
+  endpoints under its margin, against 318 for 673 in run 27 (aaf3ac6); why was not
   traced. `make hold-buffers` fails on that bar.
 * The router's checker confirmed nine markers at four spots after the ECO's
   route in run 29 (b45f207's layout), two of them on held nets that the ECO
@@ -185,27 +186,27 @@ remain:
   survivors passed, and the fault runs of all but mutant 96 failed as they
   must. The fault runs of 96 were stopped unfinished by a 45-minute limit,
   in the bounded run of `m96_writes_fault` (runs/run_29.rst).
-* Hold at FF is +9.0 ps in run 29, 0.1 ps above release 1.2's +8.9 ps, on
+* Hold at FF is +9.0 ps in run 29 (184cfa5), 0.1 ps above release 1.2's +8.9 ps, on
   the ingress port path `s_axis_tdata[30]`; the ECO buffers hold below 12 ps
   only.
-* The `core_clk` spread met its 35 ps in run 29 by 0.2 ps (34.8 ps), on the
+* The `core_clk` spread met its 35 ps in run 29 (b45f207's layout) by 0.2 ps (34.8 ps), on the
   tree that the flow of release 1.3 built from the new netlist. Run 27 read
   44.7 ps with the same flow; the late branch of runs 24 and 27 (the ingress
   port registers under `clkbuf_5_10_0`) was not studied again, and no step
   of the flow speeds up a late branch.
-* `reg_clk` lies 14.3 ps after `core_clk`'s mean at SS in run 29, where the
+* `reg_clk` lies 14.3 ps after `core_clk`'s mean at SS in run 29 (184cfa5), where the
   balance read -4.8 ps on its estimate and the fitted clock wires 4.7 ps.
   That is inside the 10 ps within which the flow carries no latency of its
   own (9.7 ps to match), and the views carry the extracted insertion delays.
-* The worst clock-tree pin at SS rose to 77.7 ps in run 29 (67.3 ps in run
-  27), inside the 83 ps limit, and data slew stays above release 1.2's
+* The worst clock-tree pin at SS rose to 77.7 ps in run 29 (184cfa5; 67.3 ps in run 27,
+  aaf3ac6), inside the 83 ps limit, and data slew stays above release 1.2's
   (275.9 against 269.4 ps at SS); neither was traced.
 * The global-route estimate reads the worst setup paths up to 38 ps too
   well, from the launch clock of the RE read and lane stream registers and
   their bus loads, while it is pessimistic at the median (run 25:
   scripts/eco_census.tcl on run 23's database, which the flow of 8b0370f
   built, runs/run_25.rst). The ECO takes those paths to 52 ps on its
-  extraction with SLVT swaps (61 in run 29).
+  extraction with SLVT swaps (61 in run 29, b45f207).
 * The tree keeps the tree builder's 989 dummy loads (117.4 um2 in run 19,
   cdd5057, `scripts/clock_cells.tcl`). Built without them on run 19's
   placement (run 20, the flow of d861a54 with the tree builder's
